@@ -1,0 +1,194 @@
+Jackdaw-PRC design review
+=========================
+
+Before design work began, the plan was reviewed against the requirements alone by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Rows 1 to 15 are the faults found
+that way, each with the case that fails on the plan as first written. Rows A to D are further cases
+found by reading the corrected plan. Every fix is part of the specification and the interface
+document. A covering run marked "planned" has not been run yet, and the model self-test is
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 29 29 21 8
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Serious
+     - The block powers up, or takes a core reset while idle, with the root and unit gates closed.
+       No gated flop sees an edge during the synchronous reset, so ``out_valid`` or ``out_abort``
+       can come up 1 and the first page starts its units from random state.
+     - Every clock gate is held open during the core reset, the reset pipeline runs on the
+       free-running clock, and the reset's minimum length (40 ``clk`` cycles) includes the pipeline
+       and the gate latency.
+     - Four-state Icarus run, ``+test=core_reset``, ``+test=both_resets``
+     - planned
+   * - 2
+     - Serious
+     - The first page after a reset, or after a core reset in mid-classify, meets a count table
+       with old or random entries. A stale value with a large count enters the dictionary, and a
+       class weight goes negative.
+     - After the core reset the builder writes all 128 indices invalid before the first page is
+       classified. A page aborted after its classification began still runs its scan.
+     - ``+test=core_reset`` (mid-classify), ``+test=aborts`` (abort during classify), each followed
+       by pages checked against the model. Model self-test: the table is clear after every page.
+     - Model passes, bench planned
+   * - 3
+     - Serious
+     - A notice arrives in the cycle of page P's first beat, or while that beat waits in the skid
+       buffer. It is compared only with the halves, which do not hold P yet, so P is sent over
+       newer host data.
+     - Notices are also compared with the page-in register and the skid buffer, and the match marks
+       the page when it reaches its half.
+     - ``+test=aborts`` (notice one cycle before, in and after the first beat, and while beat 0
+       waits for a free half)
+     - planned
+   * - 4
+     - Serious
+     - A notice for P arrives while P's last beat is accepted. It reaches the packer after
+       ``out_last``, so it is lost, or it cancels the next page whose header has started.
+     - The page whose stream just closed stays in the compare list, the next header waits, and an
+       abort in that gap cancels the page just ended. Aborts carry the page's tag and are dropped
+       if the page has moved on.
+     - ``+test=aborts`` (every cycle around an accepted ``out_last``, with the next page ready),
+       ``+test=backpressure``
+     - planned
+   * - 5
+     - Serious
+     - After the last page of a burst the root gate closes with a counter snapshot still in flight,
+       so the APB side never sees the final counts and a polling driver waits for ever.
+     - The root gate stays open until the APB side has taken the latest values.
+     - ``+test=apb`` (every counter read after the block goes idle)
+     - planned
+   * - 6
+     - Serious
+     - An early or late ``in_last``, or a core reset alone in mid-page while the upstream goes on,
+       leaves beat counting off by the remainder and splits every later page. A core reset
+       mid-emit cuts the output stream without ``out_last`` or ``out_abort``.
+     - Pages are framed by ``in_last``, malformed pages are dropped and counted, and ``out_abort``
+       is held high during the core reset.
+     - ``+test=malformed``, ``+test=core_reset`` (mid-ingest and mid-emit, then clean pages)
+     - planned
+   * - 7
+     - Moderate
+     - Under back-pressure the packer learns of a low ``out_ready`` a cycle late while three more
+       groups are in the read, channel and lane registers. 431 + 3 x 176 bits do not fit in 512,
+       or the stall needs a one-cycle path across the die.
+     - The encoder issues reads against credits from a four-entry buffer of lane results ahead of
+       the accumulator.
+     - ``+test=backpressure`` on incompressible pages, placed timing without a stall path across
+       the block
+     - planned
+   * - 8
+     - Moderate
+     - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
+       matches every zero word at 5 or 6 bits instead of the zero class's 1 bit.
+     - Slots have valid bits. Empty slots get length 0, stay out of the Huffman build and never
+       match. Only classes get the minimum weight of one.
+     - ``+test=patterns`` (all-zero page, fewer than D repeated values). Model self-test: the
+       all-zero page costs 1,024 bits at every D.
+     - Model passes, bench planned
+   * - 9
+     - Moderate
+     - With pages back to back, page N+1's classification resets the class counters while the
+       builder still forms page N's weights, so a weight wraps in 11 bits.
+     - The summed class counts are copied into the builder when classification ends.
+     - ``+test=workload``, every stream compared bit for bit with the model
+     - planned
+   * - 10
+     - Minor
+     - The header is 7, 8 or 9 beats and the code build grows with D+8, so the claim that no
+       cycle count depends on D fails at D = 16 and 32.
+     - Header beats and build cycles are given as functions of D, and the period is derived at
+       D = 32 (about 880 cycles worst).
+     - ``+test=workload`` at D = 16, 24 and 32. Model self-test: header beats at every D.
+     - Model passes, bench planned
+   * - 11
+     - Moderate
+     - Port budgets count from the mean clock arrival, but port registers on the free-running
+       island or behind unit gates arrive 150 to 300 ps away from the mean, past the 30 ps allowed.
+     - Every port register sits on the root-gated clock or on a branch balanced to it, within
+       30 ps of the mean at every corner.
+     - Clock-tree run (port-register arrivals against the mean at SS and FF)
+     - planned
+   * - 12
+     - Serious
+     - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a
+       full load of about 10 mW if it counts as idle power. SLVT flops would also use up the
+       budget.
+     - The ratio compares standard-cell power in both terms, and macro power is reported beside it
+       as an estimate. SLVT is kept out of flops, clock gates and clock buffers, and leakage is
+       budgeted.
+     - Idle-ratio script on both outlines, from ``+test=workload`` and ``+test=idle``
+     - planned
+   * - 13
+     - Moderate
+     - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core
+       height.
+     - The SRAMs of a column abut or stand a few rows apart (86.4 um), and the 10 um rule applies
+       only to channels that face pins.
+     - Floorplan check script
+     - planned
+   * - 14
+     - Moderate
+     - Over the M1 to M4 blockage only M6 runs west to east, so the page-in bus (287 pins) and the
+       read data cross the columns on the one layer that the plan also gave to power straps.
+     - M6 is the crossing layer, its straps are sparse over the columns, and the page-in port
+       registers sit in the channel about 20 um in.
+     - Global-route congestion map over the page buffer
+     - planned
+   * - 15
+     - Moderate
+     - With a register between the count bank's read and the compare, a value seen in cycles 1
+       and 4 of a lane (A, X, Y, A with X and Y at other indices) reads on the edge of A's write,
+       and neither forwarding source holds A's update.
+     - The bank's read data feeds the compare directly, so the update register and the last write
+       cover every distance.
+     - ``+test=patterns`` (distances 1 to 4, takeovers). Model self-test: the cycle model of the
+       bank matches the update rule, and fails at distance 3 with the extra register.
+     - Model passes, bench planned
+   * - A
+     - Serious
+     - A notice for a page that is still waiting at page-in (``in_ready`` low for a full buffer, a
+       wake or a core reset) matches nothing in the block and is lost, so the page is sent over
+       newer data.
+     - Notices are compared with the offered page (``in_page`` while ``in_valid`` is high) from
+       its first cycle. The mark is held through the wake and the core reset, and the page is
+       dropped when it is accepted.
+     - ``+test=aborts`` (notice while waiting, through a wake and a core reset)
+     - planned
+   * - B
+     - Serious
+     - An abort that matches a page just after its ``out_last`` reaches the pins after the
+       receiver has already committed the page.
+     - After ``out_last`` (cycle c) the block keeps an 8-cycle gap and the receiver commits at
+       c+8. Notices up to c+5 abort the page, and the abort latency is exactly 3 cycles, so
+       ``out_abort`` falls inside the gap.
+     - ``+test=aborts`` (notices at c-2 to c+7)
+     - planned
+   * - C
+     - Serious
+     - A registered ``out_ready`` cannot implement valid/ready. The block sees a low ready one cycle
+       late and either drops a beat or presents it twice.
+     - ``out_ready`` enables the page-out register and its skid mux directly. Its fan-out is
+       budgeted in the about 600 ps left after the 450 ps input delay.
+     - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
+     - planned
+   * - D
+     - Moderate
+     - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,
+       so every counter reads zero until the next page.
+     - When the core sees an APB reset it opens the root gate and sends a fresh snapshot.
+     - ``+test=apb`` (APB reset in idle), ``+test=apb_reset``
+     - planned
+
+The review also checked these points and found that they hold: the throughput budget (776 to 826
+cycles at the worst scan), the 16-bit line offsets (at most 45,056 bits), the 11-bit counts (at most
+1,024), the code lengths before the limit (at most 14, in a 4-bit field), the macro area
+(4,013 um2) and the pin count of each edge.

@@ -1,0 +1,129 @@
+Jackdaw-PRC integration notes
+=============================
+
+The memory-expander controller carries two instances of ``jackdaw_prc``, one for each DDR5 channel
+pair. Each instance sits between its channel pair's read-path decompressor on the west and its
+write-path compressor on the east, takes host-write notices from the request decoder on the north,
+and has its own APB window of 4 KiB on the south. The instances share nothing but their clocks.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Edge
+     - Interface
+     - Neighbour
+     - Budget outside the block
+   * - West
+     - Page-in (``in_*``)
+     - Read-path decompressor
+     - 500 ps, for the inputs and for ``in_ready``
+   * - North
+     - Write notices (``wn_*``)
+     - Request decoder, across the die
+     - 610 ps input
+   * - East
+     - Page-out (``out_*``)
+     - Write-path compressor
+     - 450 ps, for the outputs and for ``out_ready``
+   * - South
+     - APB, clocks, resets, scan
+     - Controller's APB fabric, clock and reset generation, test controller
+     - 5 ns on ``pclk`` for APB, 500 ps for ``rst_n``, 40% of the period for scan
+
+The block's port timing counts from the mean clock arrival at its port registers, and every port
+register is within 30 ps of that mean, so you can budget the neighbour's paths against the block's
+clock pin as the timing views give them. Each edge's pins are grouped by bus and ordered by bit.
+
+Clocks and resets
+-----------------
+
+Connect ``clk`` to the controller's 900 MHz core clock and ``pclk`` to the 100 MHz APB clock. The two
+are treated as asynchronous, so they need no phase relation.
+
+Both resets are synchronous to their own clock and active low. Drive ``rst_n`` low for at least 40
+``clk`` cycles and ``presetn`` low for at least 4 ``pclk`` cycles, with both clocks running. Either
+reset can be applied alone (the interface document gives what each one does), so you may tie them to
+different reset domains of the controller.
+
+At power-up, hold ``in_valid`` low for at least one ``clk`` cycle while ``rst_n`` is low. The block
+keeps the abort mark of an offered page through a core reset, so that mark has no reset, and a low
+``in_valid`` is what clears it.
+
+Write notices
+-------------
+
+Send the block a notice for every host write that can hit a page that it may hold. Broadcasting every
+host-write notice to both instances is safe, because a notice for a page that an instance does not
+hold has no effect there. A notice takes one cycle and needs no handshake.
+
+A notice aborts a page only if it reaches the ``wn_*`` pins no later than five cycles after that page's
+``out_last`` transferred. A host write whose notice arrives later must be ordered after the committed
+page by the write path, so the path from the request decoder to the block must not delay a notice
+beyond what the write path's ordering allows for.
+
+Receiving pages
+---------------
+
+The write-path compressor must follow the commit rule of the interface document:
+
+* collect a stream from its first header beat to ``out_last``,
+* discard it if ``out_abort`` is 1 while it is open or in the eight cycles after ``out_last``,
+* commit it at the end of the eighth cycle after ``out_last``.
+
+``out_abort`` is held at 1 while the block's core is in reset, so a stream that a core reset cut, or
+a page still in its gap, is discarded by the same rule. The stream carries its own page number and
+dictionary size in its first beat, so both instances can use different ``DICT_SIZE`` values if the
+receiver reads the descriptor.
+
+``out_ready`` drives the enables of the page-out registers directly and has about 600 ps inside the
+block, so the receiver can drive it from its own logic within its 450 ps.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 hold ``clk`` flops and chain 7 holds ``pclk`` flops.
+In shift mode, set ``scan_en`` to 1 and run both clocks at 10 ns from their ports. ``scan_en`` is also
+the test enable of every clock gate, so it must be 0 in functional operation. The chains are stitched
+after placement, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0, and only the netlist
+from the flow has the chains.
+
+Outlines
+--------
+
+The base outline ``jackdaw_prc`` is about 176 x 110 um, sized again from the first synthesis. The
+narrow revision ``jackdaw_prc_narrow`` has the same netlist, the same height and about 163 um of
+width, for a larger write-path compressor on the east. Its north, south and west pins are at the
+same positions as in the base, and its east pins keep their order and their y positions and move
+with the edge. You can therefore swap the two revisions without rerouting anything but the east
+interface. The floorplan check script proves the pin positions.
+
+Hand-off views
+--------------
+
+``make`` builds these views for each revision from the repository and the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - Layout for the controller's assembly
+   * - LEF
+     - Abstract for placement and routing of the controller
+   * - Liberty
+     - Timing model at the slow and fast corners
+   * - Verilog netlist
+     - Gate-level netlist with scan
+   * - SPEF
+     - Extracted parasitics
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes
+
+The SRAM macros have typical-only timing and placeholder power, so every timing and power figure
+that rests on them is an estimate, and the timing carries a 10% derate on them. The static IR drop
+of 2% per rail applies to the block alone, and the controller's own grid needs its own share.

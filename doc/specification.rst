@@ -1,0 +1,851 @@
+Jackdaw-PRC specification
+=========================
+
+Jackdaw-PRC recompresses 4 KiB memory pages in the CXL memory-expander controller. When host writes
+push a compressed page past its slot, the read path's decompressor streams the raw page into the
+block from the west. The block counts the page's 32-bit words by frequent-pattern class and by value,
+builds a canonical Huffman code over the page's most frequent values and the eight classes, and
+streams the encoded page out to the write-path compressor on the east. A host write to a page in
+flight aborts that page. The controller carries two instances, one per DDR5 channel pair.
+
+The block is one level named ``jackdaw_prc``, built flat in ASAP7 at 900 MHz with about 50,000 cells
+and 12 SRAM macros. The narrow revision ``jackdaw_prc_narrow`` is the same frozen netlist in a
+narrower outline. Everything seen at the ports and registers is specified in the interface
+document, and the integration notes cover what you need to place the block in the controller.
+
+Function
+--------
+
+A page arrives as 128 beats of 256 bits with its page number. The ingest unit writes it into the
+free half of a ping-pong page buffer. Four classifier lanes then read the half at four words a
+cycle, put each word into one of eight classes and count its value in a 512-entry table of values
+and counts. The code builder scans the table, keeps the page's ``DICT_SIZE`` (D) most frequent
+values and builds a canonical Huffman code of at most 12 bits over those values and the eight
+classes. Four encoder lanes replace each word by a code and a payload, and the packer sends a
+header followed by the 64 encoded lines on a 256-bit valid/ready stream.
+
+D is planned at 24 and accepted from 16 to 32. It sets the sorted list, the code banks and the
+encoder comparators, so it moves the area most. The throughput requirement holds across the whole
+range.
+
+Pipeline
+--------
+
+A page goes through four steps. Two pages can be in the block at once, one in each half of the page
+buffer, and each half has its own code bank, so page N+1 can be classified and built while page N
+is encoded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 40 20
+
+   * - Step
+     - Unit (module)
+     - Work
+     - Cycles per page
+   * - Ingest
+     - ``prc_ingest``
+     - Accepts 128 beats and writes them into the free half, one address a beat
+     - 128 at full input rate
+   * - Classify
+     - ``prc_classify``, ``prc_classify_lane`` x4, ``prc_count_bank`` x4
+     - Reads the half at four words a cycle, classifies every word and updates its count
+     - 256 plus about 6 to drain
+   * - Build
+     - ``prc_code_builder``
+     - Scans and clears the count table, keeps the top D values, builds the length-limited
+       canonical code into the half's code bank
+     - 128 to 512 for the scan, about 5(D+8) for the code
+   * - Encode
+     - ``prc_encode``, ``prc_encode_lane`` x4, ``prc_packer``
+     - A size pass computes the 64 line offsets, then the header is sent and the emit pass
+       encodes and packs the lines
+     - 256 + H + 256 + fill, with H = 7, 8 or 9 header beats
+
+The classifier, the builder and the encoder each serve one page at a time, in page order.
+``prc_sequencer`` owns the page order, the ownership of the halves and code banks, and the clock
+gate enables. A half is released when the emit pass has read its last word. In steady state the
+period is set by how long a page holds its half, about (128 + 264 + 650 + 530) / 2 cycles. This gives
+620 to 810 cycles a page at D = 24, and about 880 at D = 32 with the worst scan, against the
+requirement of 1,000 cycles (about 3.7 GB/s). The scan takes 128 to 512 cycles, depending on how
+many candidates share an index, and the worst case has four at each of the 128 indices.
+
+Words are little-endian 32-bit words of the beat, so word k of a beat is bits 32k+31 to 32k. Beat b
+holds words 8b to 8b+7, and a 64-byte line is two beats.
+
+Units
+-----
+
+Ingest
+~~~~~~
+
+The ingest unit registers the page-in port at the west edge, keeps a skid buffer behind the
+registered ``in_ready`` and takes the page number from the first beat. Pages are framed by
+``in_last``. A page whose ``in_last`` comes before beat 127, or that reaches beat 127 without it, is
+malformed. Its beats are accepted up to ``in_last`` and dropped, its half is freed, and the
+MALFORMED counter records it. ``in_ready`` is low while no half is free, while the core is in reset
+and while ``CTRL.enable`` is 0 between pages.
+
+The ingest unit also registers every write notice at the north edge and compares its page number in
+the next cycle with every page in flight. These are the page offered at page-in (``in_page`` while
+``in_valid`` is high and before its first beat is accepted), the page in the page-in register and
+the skid buffer, the page in each half, the page whose output stream is open, and the page whose
+stream closed within the abort window. A match marks the page aborted. Each page carries a tag (its
+half and a 3-bit sequence number), and the abort request carries the tag, so the packer drops a
+request whose page has moved on. The request reaches the packer in the cycle after the compare, so
+``out_abort`` reaches the pins three cycles after the notice. The mark on an offered page is held on
+the free-running clock through a wake and through a core reset, and is cleared only when the page
+is accepted (the page is then dropped) or when ``in_valid`` is low.
+
+Classifier lanes
+~~~~~~~~~~~~~~~~
+
+Lane k takes word 4c+k of read cycle c, so it sees words k, k+4, k+8 and so on in page order. It puts
+the word into the first of the eight classes that fits (see `Stream format`_), counts it in one of
+its own eight class counters, and sends non-zero words to count bank k at the 7-bit fold of the
+value. Lanes never share a bank, so they never conflict. When classification ends, the sums of the
+class counters over the four lanes (11 bits each) are copied into the builder, so the next page can
+start classifying while the builder still needs the previous page's counts.
+
+Count banks
+~~~~~~~~~~~
+
+A bank is one two-port 128x64 SRAM whose word holds the value (bits 31:0), the count (bits 42:32)
+and a valid bit (bit 43). An update reads the entry in cycle t, compares and increments it in t+1
+and writes it in t+2. A matching value increments the count. A different value in a valid entry
+decrements the count, or takes the entry over with a count of one if the count is one or less.
+
+The bank's read data feeds the compare directly, with no register between. Two updates of one index
+in consecutive cycles are covered by forwarding from the bank's own update register, and an update
+two cycles later is covered by the last-write register, because its read and the earlier write fall
+on the same clock edge, which the macro leaves undefined. An update three or more cycles later
+reads the SRAM. A register between the read and the compare would move the undefined edge to
+distance three, where neither source holds the value. The compare, increment and forward therefore
+sit in one cycle next to the macro pins, and this loop is held under 600 ps at synthesis.
+
+Code builder
+~~~~~~~~~~~~
+
+The scan starts when the banks' update pipelines have drained. It reads index j of all four banks
+in one cycle and writes the entries back invalid, so the table is clear for the next page when the
+scan ends. A page aborted after its classification began still runs its scan, without a code, to
+leave the table clear. After the core reset ends, the builder writes all 128 indices invalid
+without reading them (128 + 2 cycles) before the first page is classified, because the SRAMs keep
+their contents through a reset. This clear overlaps the first ingest.
+
+Equal values at one index are merged, candidates with a count of two or more enter a D-entry sorted
+list one a cycle, and the builder computes the symbol weights, the Huffman code lengths with the
+12-bit limit and the canonical codes exactly as given in `Stream format`_. It then writes the D+8
+code lengths, the codes (bit-reversed, so that the first bit sent is bit 0), the dictionary values
+and their valid bits into the half's code bank, one symbol a cycle. Node weights fit in 11 bits,
+because the weights of a page sum to at most 1,032.
+
+Encoder lanes and packer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An encoder lane compares its word with the valid dictionary values of the selected code bank. A hit
+gives the value's code, a miss gives the class's code and payload, at most 44 bits. The dictionary
+fans out to all four lanes, so the comparators are placed beside the code banks, and each lane
+registers its result before the packer.
+
+In the size pass the packer adds up the 16 encoded lengths of each line and keeps the 64 offsets.
+It then sends the header and, in the emit pass, up to 176 bits a cycle enter a 512-bit accumulator,
+which keeps pace with the lanes at one beat a cycle. The bit-offset update is one cycle and is held
+under 600 ps at synthesis. Back-pressure never needs a one-cycle path across the block, because the
+encoder issues page-buffer reads against credits from a four-entry buffer of lane results ahead of
+the accumulator. ``out_ready`` enables the output register and its skid mux directly. A registered
+``out_ready`` would be one cycle late, so the output stage could not meet the valid/ready rule.
+
+After ``out_last`` is accepted, the next header waits eight cycles. An abort whose notice arrives up
+to five cycles after ``out_last`` is accepted asserts ``out_abort`` inside that gap and cancels the
+page just ended, so a receiver commits a page only at the end of the gap. ``out_abort`` is held high
+while the core is in reset.
+
+APB slave
+~~~~~~~~~
+
+``prc_apb_regs`` runs on ``pclk`` and holds the registers listed in the interface document. The
+enable bit reaches the core through a two-flop synchronizer (``prc_sync``). The counters and status
+live in the core and reach the APB side as a snapshot over a toggle handshake. The root clock gate
+stays open until the APB side has taken the latest values, so the counters are final when the block
+goes idle. Each domain sends its own reset state across through a synchronizer, and the other side
+clears its half of every handshake when it sees it. When the core sees an APB reset, it opens the
+root gate and sends a fresh snapshot, so the counters read correctly after an APB reset in idle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 8 14 22
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``u_page_buffer.u_half[h].u_ram[k]``
+     - ``fakeram7_128x64``, single port
+     - 8
+     - 16.72 x 21.6
+     - Half h, bits 64k+63 to 64k of each beat
+   * - ``u_count_bank[k].u_ram``
+     - ``fakeregfile_128x64``, two port
+     - 4
+     - 8.36 x 33.6
+     - Count bank k
+
+Every macro sits behind a wrapper (``prc_sram_sp``, ``prc_sram_2p``) whose macro instance is
+``u_macro``. The project writes its own behavioural models of both macros with the kit's ports,
+because the kit ships a stub for the first and a model with other ports for the second. Both macros
+have typical-only timing, so their timing carries a 10% derate and every figure that rests on them
+is an estimate. Read data appears 218 ps after the clock edge before derate. Pins are on the left
+edge on M4, and M1 to M4 are blocked over the macro, so only M6 (horizontal) and M5 and M7
+(vertical) cross it. The macro area is 4,013 um2. The kit's Liberty gives each macro 128.9 uW of
+leakage, a placeholder value.
+
+A half is read two SRAMs a cycle (port A for the classifier, port B for the encoder), so the lanes
+get four consecutive words. A read requested in cycle t gives data in t+2, registered in the channel
+beside the SRAM column before it travels. The sequencer guarantees that one agent uses a half at a
+time.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - Everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave and its synchronizers
+
+Both resets are active low and synchronous to their own clock, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. Each is registered at its port and fanned out through a short reset
+pipeline on the free-running clock. Every clock gate is held open while the core reset is active, so
+that every gated flop samples it, and the flops of the core have synchronous resets or are pure data
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 40 ``clk`` cycles
+     - The port register and reset pipeline take up to 4 cycles and the gates open one cycle later.
+       The APB side must then see the core reset through its synchronizer and clear its half of
+       the snapshot handshake, 3 ``pclk`` cycles or 27 ``clk`` cycles. That is 32 cycles, and the
+       rest is margin for the phase of ``pclk``.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The port register and reset pipeline take 2 ``pclk`` cycles. The core sees the APB reset
+       through a two-flop synchronizer on ``clk`` and clears its half of the handshake within 4
+       ``clk`` cycles, well inside one more ``pclk`` cycle.
+
+Both clocks must run while either reset is asserted. What each reset does alone and together is
+specified in the interface document.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks run at 10 ns from
+their ports and every clock gate is open through its test enable. There are eight scan chains.
+Chains 0 to 6 hold ``clk`` flops and are balanced in length, and chain 7 holds the ``pclk`` flops.
+No chain ends on the first stage of a synchronizer. Scan flops have no asynchronous reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating has two levels. The root gate ``u_root_gate`` stops the whole ``clk`` tree when no page
+is queued or in flight, no snapshot is pending and no reset is being processed. Below it each unit
+has its own gate, and each half of the page buffer is clocked only while it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+   * - ``u_root_gate``
+     - Everything below
+   * - ``u_ingest_gate``
+     - Ingest and its port registers
+   * - ``u_classify_gate``
+     - Classifier control, lanes and count banks
+   * - ``u_builder_gate``
+     - Code builder
+   * - ``u_code_bank_gate[h]``
+     - Code bank h, open only while it is written or in reset
+   * - ``u_encode_gate``
+     - Encoder control, encoder lanes and packer
+   * - ``u_page_buffer.u_half[h].u_gate``
+     - SRAM half h and its read registers
+
+Only a small island runs on the free-running clock: the reset pipeline, the page-in handshake
+registers (``in_valid``, ``in_page``, ``in_ready``), the notice registers and the offered-page
+watcher, the sequencer's wake logic and the synchronizers. A wake from idle costs one or two cycles
+of ``in_ready``. Every gate is an ``ICGx1_ASAP7_75t_R`` (or a larger one) behind
+``prc_clock_gate``, with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The core is 1.6 times as wide as high at 51% starting utilization, counting the cells from
+synthesis and the macros over the core area. With about 5,900 um2 of cells and 4,013 um2 of macros,
+the core needs 9,913 / 0.51 = 19,440 um2, so it is about 176 x 110 um. The outline is sized again
+from the first synthesis. Signal routing uses M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West, x up to about 60 um
+     - Page buffer as two facing columns of four SRAMs. Half 0 is the outer column (MY, pins east),
+       half 1 the inner column (R0, pins west). The four SRAMs of a column abut or stand a few rows
+       apart, 4 x 21.6 = 86.4 um tall, which leaves about 12 um above and below in the 110 um core.
+       A column with 10 um between its macros would need 116.4 um and not fit. The channel between
+       the columns, about 20 um wide, holds the page-in port registers, the write-data fan-out, the
+       addresses and the read registers. Two columns and the channel take 16.72 + 20 + 16.72 =
+       53.4 um.
+   * - Centre
+     - Classifier lanes east of the page buffer, then the count banks as two facing columns of two
+       (2 x 33.6 = 67.2 um tall, 2 x 8.36 + 12 = 28.7 um wide) with the bank pipelines in their
+       channel
+   * - North centre
+     - Notice registers under the north pins, the code builder beside the count banks
+   * - East centre
+     - Code banks with the encoder lanes around them
+   * - East edge
+     - Packer and page-out registers
+   * - South centre
+     - Clock entry and root gate, sequencer, APB slave and synchronizers, scan ports
+
+Channels that face macro pins are at least 10 um wide, and the SRAM pin edges leave room for about
+five hold buffers a pin. Over the page-buffer columns only M6 runs west to east, so the page-in bus
+crosses the outer column on M6 and the read data leave east over the inner column on M6. The M6
+power straps are therefore sparse over both columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Spacing
+   * - West
+     - Page-in
+     - 287
+     - M6
+     - 0.36 um on average over 102 um, about 5.6 tracks a pin
+   * - East
+     - Page-out
+     - 260
+     - M4
+     - 0.39 um on average over 102 um, about 8 tracks a pin
+   * - North
+     - Write notices
+     - 29
+     - M5
+     - Within x of about 150 um
+   * - South
+     - APB, clocks, resets, scan
+     - 102
+     - M5
+     - About 1.4 um over x up to about 150 um
+
+Each edge's ports form one group, ordered by bus and bit, and one script places every pin from
+the die width. Every port register sits at its edge, and no port path has logic ahead of its first
+register beyond a buffer, except ``out_ready``, which drives the enables of the page-out registers.
+
+The power grid runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps fed from block pins on
+M9. Each SRAM is counted at 3 mW in the static drop, which must stay within 2% of the supply on each
+rail. The controller's own grid takes its share of the drop, so the 2% applies to the block alone.
+
+Narrow revision
+~~~~~~~~~~~~~~~
+
+After sign-off of the base outline, the write-path compressor to the east grows, and the revision
+gives up an east strip from the same frozen netlist. At the same height, a utilization of 55%
+needs a width of 51/55 of the base, so about 176.4 x 0.927 = 163.5 um, and the strip is about 13 um
+wide. The macros keep their places, because all of them lie west of x = 150 um. East pins keep their
+order and their y positions and move with the edge. North and south pins keep their positions, so
+in the base they are placed only where the revision's outline still reaches (x up to about 150 um,
+which leaves the corner margin inside 163.5 um). A floorplan check script compares the pins of the
+two revisions.
+
+Budgets
+-------
+
+Setup
+~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) with OCV, and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,111
+   * - Setup uncertainty
+     - -33
+   * - Scan mux ahead of every flop
+     - -18
+   * - Clock-to-output and setup of an LVT flop
+     - about -75
+   * - 5% OCV on data-path cells and nets
+     - about -45
+   * - OCV on the clock branches after the common point
+     - about -40
+   * - Logic and wire between flops
+     - about 900, about 20 cell levels
+
+An SRAM read arrives 218 x 1.10 = 240 ps after the clock, so about 660 ps remain behind it, which is
+why every SRAM read is registered in the channel beside its macro. The two loops that cannot be
+pipelined, the count bank's compare, increment and forward and the packer's bit-offset update, are
+held under 600 ps at synthesis to leave room for placement and wire.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the tree's insertion delay is
+not lost. Every port register must therefore reach the clock within 30 ps of that mean at every
+corner. Port registers sit on the root-gated clock or on branches balanced to it, including the
+free-running island's ``in_valid``, ``in_ready`` and notice registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside (ps)
+     - Inside, from the mean arrival
+   * - Page-in inputs
+     - 500
+     - About 550 ps from the pin to the first register
+   * - ``in_ready``
+     - 500
+     - About 575 ps from the clock to the pin
+   * - Write notices
+     - 610
+     - About 440 ps from the pin to the notice register, which sits at the north edge
+   * - Page-out outputs
+     - 450
+     - About 600 ps from the last register's clock to the pin
+   * - ``out_ready``
+     - 450
+     - About 600 ps from the pin to the enables of the 260 page-out registers and the skid mux
+   * - ``rst_n``
+     - 500
+     - About 550 ps to its port register
+   * - APB
+     - 5,000 on ``pclk``
+     - About 4,950 ps
+   * - Scan
+     - 40% of the period
+     - 60% of the period
+
+The notice is registered at the north edge, compared in the next cycle and reaches the east edge in
+the third.
+
+Power
+~~~~~
+
+Power is measured at SS, the targets' corner. The idle ratio compares standard-cell power in both
+terms: standard-cell power with no page queued and ``pclk`` running, over standard-cell power on the
+sustained workload, at most 15%. The macro power rests on placeholder models, so it is reported
+beside the ratio as an estimate. The 12 macros alone leak 1.55 mW by the kit's Liberty, more than the
+idle budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate at SS, 100 C
+   * - Full-load standard-cell power
+     - 8 to 12 mW
+   * - Idle limit (15%)
+     - 1.2 to 1.8 mW
+   * - Leakage, LVT logic cell / scan flop
+     - about 4 nW / 13 nW
+   * - Leakage, SLVT logic cell / scan flop
+     - about 25 nW / 81 nW
+   * - Leakage of the block, up to 28% SLVT logic cells
+     - 0.3 to 0.6 mW
+   * - Free-running island and ``pclk`` tree
+     - about 0.1 mW
+
+SLVT is kept out of flops, clock gates and clock buffers, and is at most 28% of all cells. The idle
+estimate is therefore 0.4 to 0.7 mW, within the limit with margin. A running clock tree alone would
+exceed the limit, which is why the root gate stops it in idle. The idle-ratio script measures the
+ratio on both outlines from the activity of ``+test=workload`` and ``+test=idle``.
+
+Stream format
+-------------
+
+This section defines the output stream exactly. You can write a decoder from it alone.
+
+Bit order
+~~~~~~~~~
+
+Bit i of a page's stream is bit (i mod 256) of output beat (i div 256). Fields are written LSB first:
+a field of n bits with value v at position p sets stream bit p+m to bit m of v. Codes are the one
+exception. A code is sent most significant bit first, so its first bit is at the lowest position.
+
+Classes
+~~~~~~~
+
+Each word goes into the first class that fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 10 30
+
+   * - Class
+     - Name
+     - Test on word w
+     - Payload bits
+     - Payload field
+   * - 0
+     - zero
+     - w = 0
+     - 0
+     - none
+   * - 1
+     - sign4
+     - bits 31 to 3 all equal
+     - 4
+     - w[3:0]
+   * - 2
+     - sign8
+     - bits 31 to 7 all equal
+     - 8
+     - w[7:0]
+   * - 3
+     - sign16
+     - bits 31 to 15 all equal
+     - 16
+     - w[15:0]
+   * - 4
+     - lowzero
+     - w[15:0] = 0
+     - 16
+     - w[31:16]
+   * - 5
+     - bytepair
+     - bits 15 to 7 all equal, and bits 31 to 23 all equal
+     - 16
+     - {w[23:16], w[7:0]}
+   * - 6
+     - repbyte
+     - all four bytes equal
+     - 8
+     - w[7:0]
+   * - 7
+     - raw
+     - otherwise
+     - 32
+     - w
+
+A decoder rebuilds the word by sign-extending the payload for classes 1 to 3, shifting it into the
+upper half for class 4, sign-extending each byte into its halfword for class 5 and repeating the
+byte for class 6.
+
+Count table
+~~~~~~~~~~~
+
+The fold of a word is ``w[6:0] ^ w[13:7] ^ w[20:14] ^ w[27:21] ^ {3'b000, w[31:28]}``. Lane k
+(0 to 3) handles words k, k+4, k+8 and so on. Zero words are counted only by class. For a non-zero
+word w, in page order within the lane, entry fold(w) of bank k is updated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry before
+     - Entry after
+   * - Invalid
+     - Valid, value w, count 1
+   * - Valid, value w
+     - Count + 1 (at most 256, so it never saturates)
+   * - Valid, other value, count 1 or less
+     - Value w, count 1 (takeover)
+   * - Valid, other value, count 2 or more
+     - Count - 1
+
+Dictionary selection
+~~~~~~~~~~~~~~~~~~~~
+
+The scan visits indices 0 to 127 in order. At each index it takes the valid entries of banks 0 to 3
+and merges entries with equal values. A merged entry takes the place of the lowest bank among them,
+and its count is the sum. Then, in bank order, each merged entry with a count of two or more is
+offered to a sorted list of D slots, kept in descending count. A candidate is inserted after every
+entry whose count is greater than or equal to its own, so ties keep the earlier entry. When the list
+is full, the last entry drops out if the candidate is inserted ahead of it, and a candidate that
+would land past slot D-1 is dropped. After the scan, slots 0 to F-1 are filled (F is at most D) and
+slots F to D-1 are empty. Every scanned index is written back invalid.
+
+Symbols and weights
+~~~~~~~~~~~~~~~~~~~
+
+Symbol s from 0 to 7 is class s, and symbol 8+i is dictionary slot i. The class count of class c is
+the number of words of the page in class c, zero words included. A filled slot's weight is its
+merged count. A class's weight is its class count less the counts of the filled slots whose values
+are in that class, and at least 1, so every class has a code. Empty slots have no weight and are
+left out of the code.
+
+Code lengths
+~~~~~~~~~~~~
+
+The active symbols are the eight classes and the F filled slots, so there are N = 8 + F of them.
+
+#. Sort the active symbols ascending by weight, and by symbol index among equal weights.
+#. Merge with two queues. The leaf queue is the sorted list and the node queue starts empty. Repeat
+   N-1 times: take the lighter head of the two queues twice, taking the leaf head when the weights
+   are equal. The new node's weight is the sum of the two, it is appended to the node queue, and it
+   is the parent of both.
+#. The root has depth 0 and each child is one deeper than its parent. The length of a symbol is the
+   depth of its leaf.
+#. If any length exceeds 12, replace every active weight w by (w+1) >> 1 and repeat from step 1,
+   as often as needed. Empty slots have length 0.
+
+Lengths above 12 need Fibonacci-like counts and reach at most 14 before the limit.
+
+Canonical codes
+~~~~~~~~~~~~~~~
+
+Count the symbols of each length l as bl_count[l], with bl_count[0] = 0. Starting from code = 0, for
+l from 1 to 12 set code = (code + bl_count[l-1]) << 1 and next_code[l] = code. Then, for s from 0 to
+D+7 in order, a symbol with a non-zero length l gets code next_code[l], and next_code[l] is
+incremented. The lengths always form a complete prefix code.
+
+Encoding a word
+~~~~~~~~~~~~~~~
+
+If w is non-zero and equal to the value of a filled slot i, the word is sent as the code of symbol
+8+i alone. Otherwise it is sent as the code of its class followed by the class payload field. A word
+costs at least 1 and at most 12 + 32 = 44 bits.
+
+Stream layout
+~~~~~~~~~~~~~
+
+The header starts at stream bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Field
+     - Bits
+   * - Descriptor: bits 27:0 page number, 33:28 D, 49:34 payload length L in bits, 63:50 zero
+     - 64
+   * - Code lengths, 4 bits each, symbols 0 to D+7 in index order
+     - 4(D+8)
+   * - Dictionary values, 32 bits each, slots 0 to D-1 (an empty slot holds 0)
+     - 32D
+   * - Line offsets, 16 bits each, lines 0 to 63. Offset j is the number of payload bits of lines 0
+       to j-1, so offset 0 is 0
+     - 1,024
+   * - Zero padding to the next multiple of 256
+     -
+
+The header takes 1,120 + 36D bits, so H = 7 beats at D = 16, 8 at D = 24 and 9 at D = 32. The payload
+holds the 1,024 encoded words in page order, bit-contiguous from the start of beat H, and L is its
+length. L is at least 1,024 and at most 45,056, so it fits in 16 bits. The last beat is padded with
+zeros and marked by ``out_last``, and a page takes H + ceil(L/256) beats.
+
+A stream from the block also has these properties, which a decoder can check: the filled slots are
+exactly slots 0 to F-1, their values are non-zero and distinct, empty slots have length 0 and value
+0, every class has a non-zero length, and a word sent by class is sent in its first-fit class and
+never equals a dictionary value.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take a page at D = 16 with two filled slots, slot 0 holding 0x00001000 with a merged count of 30 and
+slot 1 holding 0x12345678 with a count of 9. The classes have weights 40, 1, 6, 3, 1, 1, 1 and 12.
+
+The sorted leaves are s1 (1), s4 (1), s5 (1), s6 (1), s3 (3), s2 (6), s9 (9), s7 (12), s8 (30) and
+s0 (40). The merge makes these nodes in order: s1+s4 = 2, s5+s6 = 2, the two nodes of weight 2 = 4,
+s3+4 = 7, s2+7 = 13, s9+s7 = 21, 13+21 = 34, s8+34 = 64 and s0+64 = 104, the root. Note that in the
+third merge the leaf s3 (3) loses to both nodes of weight 2, and in the fifth the leaf s2 (6) is
+lighter than the node of 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Weight
+     - Length
+     - Code
+     - Field as stored (reversed)
+   * - 0 (zero)
+     - 40
+     - 1
+     - 0
+     - 0
+   * - 1 (sign4)
+     - 1
+     - 7
+     - 1111100
+     - 0011111
+   * - 2 (sign8)
+     - 6
+     - 4
+     - 1100
+     - 0011
+   * - 3 (sign16)
+     - 3
+     - 5
+     - 11110
+     - 01111
+   * - 4 (lowzero)
+     - 1
+     - 7
+     - 1111101
+     - 1011111
+   * - 5 (bytepair)
+     - 1
+     - 7
+     - 1111110
+     - 0111111
+   * - 6 (repbyte)
+     - 1
+     - 7
+     - 1111111
+     - 1111111
+   * - 7 (raw)
+     - 12
+     - 4
+     - 1101
+     - 1011
+   * - 8 (slot 0)
+     - 30
+     - 2
+     - 10
+     - 01
+   * - 9 (slot 1)
+     - 9
+     - 4
+     - 1110
+     - 0111
+
+Here bl_count is 1, 1, 0, 3, 1, 0, 4 for lengths 1 to 7, so next_code is 0, 10, 110, 1100, 11110,
+111110 and 1111100. The header's code lengths are 1, 7, 4, 5, 7, 7, 7, 4, 2, 4 followed by 14 zeros.
+
+The word 0xFFFFFFFE is class 1 with payload 0xE. It is sent as the bits 1, 1, 1, 1, 1, 0, 0 of its
+code, then 0, 1, 1, 1 of its payload, so as an 11-bit field it is 0x71F. The word 0x12345678 is in
+slot 1 and costs the 4 bits 1, 1, 1, 0 (field 0x7). The word 0x00050003 is class 5 with payload
+0x0503 and costs 7 + 16 = 23 bits.
+
+Reference model and test pages
+------------------------------
+
+``model/prc_model.py`` is the bit-exact reference model of this format, including the table's
+update rule, the builder's ties and the header, and ``model/prc_decode.py`` is an independent
+decoder written from this section. ``model/gen_cases.py`` writes the test pages and the expected
+streams at D = 16, 24 and 32 into ``tests/cases/``, and decodes every stream before writing it.
+Run ``make model`` for the model's self-test and ``make cases`` to write the vectors again.
+
+The 48 pages of seed 1 start with ten directed pages, one of each kind below, and then take the
+eight random kinds in turn (five pages each of the first six, four each of the last two).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kind
+     - Content
+   * - zero
+     - All words zero. No slot is filled and every word costs the zero class's code of 1 bit.
+   * - lane_distance
+     - Values repeated at distances 1, 2, 3 and 4 within one lane, with fillers at the same and at
+       other indices
+   * - takeover
+     - Values sharing an index, so entries count down and are taken over
+   * - few_repeats
+     - Six repeated values, fewer than D at every size, so slots stay empty
+   * - length_limit
+     - Fibonacci-like weights (1, 1, 2, ... 415), so the first code reaches 13 bits and is halved
+   * - ties
+     - 48 values with counts of 3 and 4, more than D, so ties and drops decide the list
+   * - class_edges
+     - Boundary values of every class
+   * - single_value
+     - One non-zero value in every word
+   * - merge_collide
+     - Several values per index spread over the four banks, so merges and bank order matter
+   * - line_sizes
+     - Lines of very different sizes, for the offsets and the packer alignment
+   * - small_int
+     - Small signed integers, mostly 4 and 8 bit
+   * - pointers
+     - Pointers sharing their upper bits, some of them frequent, with zeros and small fields
+   * - repeated
+     - 8 to 40 distinct values with Zipf-like frequencies
+   * - frequent_noise
+     - A few frequent values in random noise
+   * - text
+     - ASCII text
+   * - halfword
+     - Halfword patterns, mostly low-zero and byte pairs
+   * - random
+     - Random words, incompressible (33 bits a word)
+   * - mixed
+     - Each line taken from one of the other random kinds
+
+Verification
+------------
+
+The model comes first, and the top-level testbench ``tb/jackdaw_prc_tb.sv`` is written from this
+specification by someone other than the RTL's author. It checks every stream against the expected
+streams in ``tests/cases/`` and every port rule of the interface document. Each run is selected with
+a plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained pages with ``out_ready`` high and no aborts. It prints ``FIGURE cycles_per_page N``
+       (``bench_cycles_per_page``, at most 1,000) and gives the activity for power.
+   * - ``+test=idle``
+     - The same length with no page, for the idle ratio
+   * - ``+test=aborts``
+     - Notices at every step of a page: offered, accepted, in each half, stream open, each cycle of
+       the gap after ``out_last``, in the cycle of a first beat, while waiting at page-in through a
+       wake and a core reset, and two pages with the same page number in flight
+   * - ``+test=backpressure``
+     - Long and random low ``out_ready``, on incompressible pages too
+   * - ``+test=malformed``
+     - Early and late ``in_last``, then clean pages
+   * - ``+test=apb``
+     - APB traffic during pages, every counter after idle, an APB reset in idle
+   * - ``+test=core_reset``
+     - A core reset alone, in mid-ingest, mid-classify and mid-emit, and an access in the first cycle
+       after it
+   * - ``+test=apb_reset``
+     - An APB reset alone, in mid-traffic, and an access in the first cycle after it
+   * - ``+test=both_resets``
+     - Both resets together at their minimum lengths from a random start state
+   * - ``+test=patterns``
+     - The directed pages (lane distances, takeovers, all-zero page, few repeated values, length
+       limit)
+
+The testbench picks the expected streams by the DICT register, so each run works at any D. The
+workload and pattern runs are made at D = 16, 24 and 32 to cover the bounds of the dictionary size.
+Besides the testbench, a four-state Icarus run checks
+that no control output is unknown after reset, a scan shift simulation runs through every chain,
+the idle-ratio script measures the idle ratio, the floorplan check script holds the placed design to
+the floorplan and scan targets, and the sign-off command checks the rest.
