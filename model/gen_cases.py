@@ -54,7 +54,6 @@ def random_of_class(rng, word_class):
 
 
 def unique_noise(rng, count, avoid_indices, used):
-    """Raw values seen once each, away from the given table indices."""
     values = []
     while len(values) < count:
         value = rng.getrandbits(32)
@@ -85,7 +84,6 @@ def page_zero(rng):
 
 
 def page_lane_distance(rng):
-    """Repeated values at distances 1 to 4 within each lane, fillers at the same and other indices."""
     used = set()
     lanes = []
     for lane in range(LANES):
@@ -109,7 +107,6 @@ def page_lane_distance(rng):
 
 
 def page_takeover(rng):
-    """Values sharing one index per lane so entries count down and are taken over."""
     lanes = []
     used = set()
     for lane in range(LANES):
@@ -129,7 +126,6 @@ def page_takeover(rng):
 
 
 def page_few_repeats(rng):
-    """Fewer than 16 repeated values, so slots stay empty at every dictionary size."""
     indices = rng.sample(range(128), 6)
     repeated = [value_at_index(rng, index) for index in indices]
     repeated[1] = value_at_index(rng, indices[1], prc_model.SIGN16)
@@ -144,7 +140,8 @@ def page_few_repeats(rng):
 
 
 def page_length_limit(rng):
-    """Fibonacci-like weights over the eight classes and six values, so lengths pass 12 and are halved."""
+    # Give the classes and six values Fibonacci-like weights, so that the first code passes 12 bits.
+    # The last value takes the words left over, which keeps the chain intact.
     slot_counts = [34, 55, 89, 144, 233, 377 + 38]
     class_counts = [1, 1, 2, 3, 5, 8, 13, 21]
     indices = rng.sample(range(128), len(slot_counts))
@@ -169,7 +166,6 @@ def page_length_limit(rng):
 
 
 def page_ties(rng):
-    """More candidates than slots with equal counts, so ties and drops decide the list."""
     indices = rng.sample(range(128), 48)
     values = [value_at_index(rng, index) for index in indices]
     words = []
@@ -181,7 +177,6 @@ def page_ties(rng):
 
 
 def page_class_edges(rng):
-    """Boundary values of every class, each seen once or a few times."""
     edges = [
         0x00000001, 0x00000007, 0x00000008, 0xFFFFFFF8, 0xFFFFFFF7, 0xFFFFFFFF,
         0x0000007F, 0x00000080, 0xFFFFFF80, 0xFFFFFF7F,
@@ -206,7 +201,6 @@ def page_single_value(rng):
 
 
 def page_merge_collide(rng):
-    """Several values per index spread over the four banks, merged and offered in bank order."""
     lanes = [[] for _ in range(LANES)]
     used = set()
     for index in rng.sample(range(128), 24):
@@ -220,7 +214,6 @@ def page_merge_collide(rng):
 
 
 def page_line_sizes(rng):
-    """Lines of very different sizes, for the offsets and the packer alignment."""
     words = []
     for line in range(prc_model.LINES_PER_PAGE):
         kind = line % 4
@@ -354,7 +347,6 @@ ALL_KINDS = dict(DIRECTED_KINDS + RANDOM_KINDS)
 
 
 def page_plan(page_count):
-    """Directed kinds first, then the random kinds in turn."""
     plan = [name for name, _ in DIRECTED_KINDS][:page_count]
     turn = 0
     while len(plan) < page_count:

@@ -72,7 +72,7 @@ def candidate_fields(word, word_class):
 
 
 def build_decode_table(lengths):
-    """Rebuilds the canonical code from the lengths: maps (length, code) to symbol."""
+    """Maps (length, code) to symbol, rebuilt from the lengths alone."""
     used = [length for length in lengths if length]
     if len(used) < 2:
         raise DecodeError("fewer than two symbols have a code")

@@ -107,8 +107,6 @@ class CountBank:
 
 
 class CountTable:
-    """Four banks, one per lane. The scan leaves every entry invalid."""
-
     def __init__(self):
         self.banks = [CountBank() for _ in range(LANES)]
 

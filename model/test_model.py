@@ -211,7 +211,7 @@ class PageTest(unittest.TestCase):
             self.assertGreaterEqual(min(remaining), 0, kind)
 
     def test_page_alone_decides_stream(self):
-        # Run pages back to back through one table: each stream matches a fresh encode
+        # Run pages back to back through one table
         table = prc_model.CountTable()
         pages = [gen_cases.make_page(kind, 13, index) for index, kind in enumerate(gen_cases.ALL_KINDS)]
         for words in pages + pages[::-1]:
