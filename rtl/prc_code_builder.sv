@@ -53,7 +53,6 @@ module prc_code_builder #(
   logic   retry;
   logic   halve;
 
-  // ---------------------------------------------------------------------------
   // Post-reset clear
   logic [7:0] clear_count;
 
@@ -70,7 +69,6 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Scan pipeline
   logic [7:0]  scan_next;
   logic        fetch_valid;
@@ -78,6 +76,7 @@ module prc_code_builder #(
   logic [3:0]  entry_valid;
   logic [31:0] entry_value [4];
   logic [10:0] entry_count [4];
+  logic [3:0]  entry_same [4];
   logic [3:0]  candidate_mask;
   logic [31:0] candidate_value [4];
   logic [10:0] candidate_count [4];
@@ -87,7 +86,10 @@ module prc_code_builder #(
   logic        entry_move;
   logic [3:0]  merge_mask;
   logic [10:0] merge_count [4];
-  logic [3:0]  offer_select;
+  logic [3:0]  pick_select;
+  logic        pick_valid;
+  logic [31:0] pick_value;
+  logic [10:0] pick_count;
   logic        offer_valid;
   logic [31:0] offer_value;
   logic [10:0] offer_count;
@@ -122,12 +124,17 @@ module prc_code_builder #(
   end
 
   // Register the four bank entries
+  // The value compares between banks are made on the bank outputs and registered with the
+  // entries, so the merge cycle holds only the sums.
   always_ff @(posedge clk) begin
     if (entry_load) begin
       for (int b = 0; b < 4; b++) begin
         entry_valid[b] <= scan_entry_valid[b];
         entry_value[b] <= scan_entry_value[32*b +: 32];
         entry_count[b] <= scan_entry_count[11*b +: 11];
+        for (int a = 0; a < 4; a++) begin
+          entry_same[b][a] <= scan_entry_valid[a] & (scan_entry_value[32*a +: 32] == scan_entry_value[32*b +: 32]);
+        end
       end
     end
   end
@@ -135,34 +142,47 @@ module prc_code_builder #(
   // Merge equal values into the lowest bank
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic head;
+      logic        head;
+      logic [10:0] term [4];
       head = entry_valid[b];
-      merge_count[b] = entry_count[b];
       for (int a = 0; a < 4; a++) begin
-        if (a < b && entry_valid[a] && entry_value[a] == entry_value[b]) begin
+        term[a] = (a == b || (a > b && entry_same[b][a])) ? entry_count[a] : 11'd0;
+        if (a < b && entry_same[b][a]) begin
           head = 1'b0;
         end
-        if (a > b && entry_valid[a] && entry_value[a] == entry_value[b]) begin
-          merge_count[b] = merge_count[b] + entry_count[a];
-        end
       end
+      merge_count[b] = term[0] + term[1] + term[2] + term[3];
       merge_mask[b] = head & (merge_count[b][10:1] != 10'd0);
     end
   end
 
-  // Offer the lowest remaining candidate
-  assign offer_select = candidate_mask & ~(candidate_mask - 4'd1);
-  assign offer_valid = |candidate_mask;
+  // Pick the lowest remaining candidate
+  assign pick_select = candidate_mask & ~(candidate_mask - 4'd1);
+  assign pick_valid = |candidate_mask;
 
   always_comb begin
-    offer_value = 32'd0;
-    offer_count = 11'd0;
+    pick_value = 32'd0;
+    pick_count = 11'd0;
     for (int b = 0; b < 4; b++) begin
-      if (offer_select[b]) begin
-        offer_value = candidate_value[b];
-        offer_count = candidate_count[b];
+      if (pick_select[b]) begin
+        pick_value = candidate_value[b];
+        pick_count = candidate_count[b];
       end
     end
+  end
+
+  // Register the offer to the list
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_value <= pick_value;
+    offer_count <= pick_count;
   end
 
   always_ff @(posedge clk) begin
@@ -171,7 +191,7 @@ module prc_code_builder #(
     end else if (entry_move) begin
       candidate_mask <= merge_mask;
     end else begin
-      candidate_mask <= candidate_mask & ~offer_select;
+      candidate_mask <= candidate_mask & ~pick_select;
     end
   end
 
@@ -184,9 +204,8 @@ module prc_code_builder #(
     end
   end
 
-  assign scan_empty = scan_next[7] & ~fetch_valid & ~entry_full & ~offer_valid;
+  assign scan_empty = scan_next[7] & ~fetch_valid & ~entry_full & ~pick_valid & ~offer_valid;
 
-  // ---------------------------------------------------------------------------
   // Dictionary list, descending count, ties keep the earlier entry
   logic                 list_valid [DICT_SIZE];
   logic [31:0]          list_value [DICT_SIZE];
@@ -258,7 +277,6 @@ module prc_code_builder #(
 
   assign bld_fill = fill;
 
-  // ---------------------------------------------------------------------------
   // Sequence counter, shared by the sort, depth, canonical and write steps
   logic [5:0] step;
   logic [5:0] step_symbol;
@@ -268,7 +286,6 @@ module prc_code_builder #(
   assign step_symbol = 6'(SYMBOLS - 1) - step;
   assign step_slot = step_symbol >= 6'd8;
 
-  // ---------------------------------------------------------------------------
   // Class weights
   logic [10:0] class_weight [8];
   logic [10:0] class_read;
@@ -300,7 +317,6 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Symbols sorted by ascending weight, then symbol
   logic              insert_valid;
   logic [10:0]       insert_weight;
@@ -358,7 +374,6 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Two-queue merge, one pick a cycle
   // Both queue heads are held in registers and both possible sums are formed, so a pick is one
   // compare and one select.
@@ -459,10 +474,9 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Depths from the root down, two picks a cycle
   // Node depths come out in pick order reversed, so pending node depths are only ever the last
-  // depth taken or one more; two counts replace a queue of depths.
+  // depth taken or one more. Two counts replace a queue of depths.
   logic [4:0]  node_depth;
   logic [5:0]  depth_count_same;
   logic [5:0]  depth_count_next;
@@ -533,7 +547,6 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Canonical codes
   // Each length's counter becomes the end of its code range, and symbols are given codes from
   // the highest index down, so every length counts down from the end of its range.
@@ -579,7 +592,6 @@ module prc_code_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Read the symbols from the highest down
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -621,7 +633,6 @@ module prc_code_builder #(
     cb_wr_slot_valid <= write_slot_valid;
   end
 
-  // ---------------------------------------------------------------------------
   // Step counter
   logic [5:0] step_limit;
 
@@ -649,7 +660,6 @@ module prc_code_builder #(
   assign list_rotate = (state == SORT || state == WRITE) && step < 6'(SYMBOLS) && step_slot;
   assign halve = retry & (state == SORT);
 
-  // ---------------------------------------------------------------------------
   // Control
   always_ff @(posedge clk) begin
     if (rst) begin

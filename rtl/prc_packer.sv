@@ -105,7 +105,11 @@ module prc_packer #(
   logic                 load_from_buffer;
   logic                 bypass;
   logic                 merge;
-  logic [9:0]           fill_after_emit;
+  logic                 fill_full;
+  logic                 fill_room;
+  logic [8:0]           merge_offset;
+  logic [9:0]           fill_sum;
+  logic [9:0]           fill_next;
   logic [175:0]         merge_bits;
   logic [511:0]         merge_shifted;
 
@@ -171,7 +175,7 @@ module prc_packer #(
   assign header_offer = held && size_done && (gap_count == 3'd0) && !skid_valid
                         && (header_count != 4'(HEADER_BEATS));
   assign payload_offer = held && (header_count == 4'(HEADER_BEATS)) && !final_offered && !skid_valid
-                         && ((fill >= 10'd256) || all_merged);
+                         && (fill_full || all_merged);
   assign offer_valid = header_offer || payload_offer;
   assign offer_data = header_offer ? header[256*header_count +: 256] : accumulator[255:0];
   assign offer_last = payload_offer && all_merged && (fill <= 10'd256);
@@ -243,17 +247,36 @@ module prc_packer #(
   end
 
   // Merge the staged group behind the accumulator fill
-  assign merge = stage_valid && (payload_offer || fill <= 10'd336);
-  assign fill_after_emit = payload_offer ? ((fill >= 10'd256) ? fill - 10'd256 : 10'd0) : fill;
+  assign fill_full = fill[9] || fill[8];
+  assign fill_room = (fill <= 10'd336);
+  assign merge = stage_valid && (payload_offer || fill_room);
   assign merge_bits = merge ? stage_bits : '0;
-  assign merge_shifted = 512'(merge_bits) << fill_after_emit[8:0];
+  assign merge_offset = {payload_offer ? fill[9] : fill[8], fill[7:0]};
+  assign merge_shifted = 512'(merge_bits) << merge_offset;
+
+  // Update the fill in one cycle.
+  // The sum with the staged length starts from flops, in parallel with the emit and merge
+  // decisions, so the loop is one adder and a select. An emit takes 256 off the top two bits.
+  assign fill_sum = fill + 10'(stage_len);
+
+  always_comb begin
+    if (payload_offer && merge) begin
+      fill_next = {fill_sum[9:8] - 2'd1, fill_sum[7:0]};
+    end else if (payload_offer) begin
+      fill_next = fill_full ? {fill[9:8] - 2'd1, fill[7:0]} : 10'd0;
+    end else if (merge) begin
+      fill_next = fill_sum;
+    end else begin
+      fill_next = fill;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || enc_start) begin
       fill <= '0;
       merged_count <= '0;
     end else begin
-      fill <= fill_after_emit + (merge ? 10'(stage_len) : 10'd0);
+      fill <= fill_next;
       merged_count <= merged_count + 9'(merge);
     end
   end

@@ -876,6 +876,11 @@ module jackdaw_prc_tb;
           fail($sformatf("page %0d opens its stream while %s", s, state_name(seq_state[s])));
         end
         if (out_data[27:0] != seq_number[s]) begin
+          for (int p = out_pointer; p < accept_count; p++) begin
+            if (seq_number[accept_order[p]] == out_data[27:0]) begin
+              fail($sformatf("page %0d is missing from page-out, page %0d came in its place", s, accept_order[p]));
+            end
+          end
           for (int d = 0; d < seq_count; d++) begin
             if (seq_number[d] == out_data[27:0] && (seq_state[d] == PAGE_DROPPED || seq_state[d] == PAGE_CANCELLED ||
                                                    seq_state[d] == PAGE_LOST)) begin
