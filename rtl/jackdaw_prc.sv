@@ -1,7 +1,7 @@
 // Jackdaw-PRC page recompressor
 
 module jackdaw_prc #(
-  parameter int DICT_SIZE = 24
+  parameter int DICT_SIZE = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
