@@ -1634,6 +1634,17 @@ module jackdaw_prc_tb;
     void'(add_trigger(LAST_BEAT_IN, s, 130, seq_number[s], CAT_CLASSIFY));
     void'(queue_page((content + 1) % content_count, 400));
     wait_all_resolved();
+
+    // Notice in classification with three pages behind
+    // The third page is then ready while the count table still holds the second one, and must wait for its scan.
+    for (int offset = 20; offset <= 130; offset += 110) begin
+      s = queue_page(content, 0);
+      void'(add_trigger(LAST_BEAT_IN, s, offset, seq_number[s], CAT_CLASSIFY));
+      void'(queue_page((content + 1) % content_count, 0));
+      void'(queue_page((content + 2) % content_count, 0));
+      void'(queue_page((content + 3) % content_count, 0));
+      wait_all_resolved();
+    end
     s = queue_page(content, 0);
     void'(add_trigger(LAST_BEAT_IN, s, latency / 2, seq_number[s], CAT_BUILD));
     void'(queue_page((content + 2) % content_count, latency));
@@ -1847,6 +1858,17 @@ module jackdaw_prc_tb;
     void'(queue_malformed(12 % content_count, 200, 0));
     void'(queue_page(13 % content_count, 0));
     wait_all_resolved();
+
+    // Early in_last while the other half holds a page
+    // The next first beat can then arrive before the page's half is freed, and must wait for it.
+    in_gap_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      void'(queue_page((14 + i) % content_count, 0));
+      void'(queue_malformed((17 + i) % content_count, i == 0 ? 64 : i == 1 ? 2 : 127, 0));
+      void'(queue_page((20 + i) % content_count, 0));
+      void'(queue_page((23 + i) % content_count, 0));
+      wait_all_resolved();
+    end
     check_counters("malformed");
   endtask
 
