@@ -80,8 +80,8 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - Under back-pressure the packer learns of a low ``out_ready`` a cycle late while three more
        groups are in the read, channel and lane registers. 431 + 3 x 176 bits do not fit in 512,
        or the stall needs a one-cycle path across the die.
-     - The encoder issues reads against credits from a four-entry buffer of lane results ahead of
-       the accumulator.
+     - The encoder issues reads against credits from a buffer of lane results ahead of the
+       accumulator (eight entries, to cover the credit round trip of the pipelined lanes).
      - ``+test=backpressure`` on incompressible pages, placed timing without a stall path across
        the block
      - planned

@@ -152,8 +152,10 @@ In the size pass the packer adds up the 16 encoded lengths of each line and keep
 It then sends the header and, in the emit pass, up to 176 bits a cycle enter a 512-bit accumulator,
 which keeps pace with the lanes at one beat a cycle. The bit-offset update is one cycle and is held
 under 600 ps at synthesis. Back-pressure never needs a one-cycle path across the block, because the
-encoder issues page-buffer reads against credits from a four-entry buffer of lane results ahead of
-the accumulator. ``out_ready`` enables the output register and its skid mux directly. A registered
+encoder issues page-buffer reads against credits from an eight-entry buffer of lane results ahead
+of the accumulator. Eight entries cover the eight-cycle round trip from a read request to the
+return of its credit (three lane stages and the registered credit return), so the emit pass runs at
+one group a cycle. ``out_ready`` enables the output register and its skid mux directly. A registered
 ``out_ready`` would be one cycle late, so the output stage could not meet the valid/ready rule.
 
 After ``out_last`` is accepted, the next header waits eight cycles. An abort whose notice arrives up

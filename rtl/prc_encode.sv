@@ -39,30 +39,62 @@ module prc_encode #(
 
   logic       reading;
   logic       waiting;
-  logic       half;
+  logic       bank_select;
+  logic       dict_select;
   logic [8:0] read_count;
-  logic [2:0] credits;
+  logic [3:0] credits;
+  logic       credit_return;
   logic       flush;
   logic       credit_ok;
   logic       issue;
   logic       last_issue;
   logic       release_pending;
   logic       request_emit;
-  logic       data_valid;
-  logic       data_emit;
-  logic       word_valid;
-  logic       word_emit;
+  logic [4:0] result_valid;
+  logic [4:0] result_emit;
 
-  // Select the code bank of the page
-  assign sel_code_length = half ? bank1_code_length : bank0_code_length;
-  assign sel_code_bits = half ? bank1_code_bits : bank0_code_bits;
-  assign sel_dict_value = half ? bank1_dict_value : bank0_dict_value;
-  assign sel_dict_valid = half ? bank1_dict_valid : bank0_dict_valid;
+  // Select the code bank of the page.
+  // The select is a register of its own, loaded at enc_start and static for the page, so it
+  // can sit near the banks and lanes, away from the page-buffer request registers.
+  always_ff @(posedge clk) begin
+    if (enc_start && !reading && !waiting) begin
+      bank_select <= enc_half;
+    end
+  end
+
+  // Copy the select for the dictionary fields.
+  // The copy lags by one cycle, which is harmless because the first compare comes five cycles
+  // after enc_start, and it splits the fan-out of the select.
+  always_ff @(posedge clk) begin
+    dict_select <= bank_select;
+  end
+
+  // Register the selected codes beside the lanes.
+  // The code select follows the lanes' registered hits, so it gets no time for the select fan-out.
+  always_ff @(posedge clk) begin
+    sel_code_length <= bank_select ? bank1_code_length : bank0_code_length;
+    sel_code_bits <= bank_select ? bank1_code_bits : bank0_code_bits;
+  end
+
+  assign sel_dict_value = dict_select ? bank1_dict_value : bank0_dict_value;
+  assign sel_dict_valid = dict_select ? bank1_dict_valid : bank0_dict_valid;
 
   assign flush = enc_closed && enc_closed_abort;
 
-  // Issue size reads freely and emit reads against credits
-  assign credit_ok = (credits != 3'd0) || group_pop;
+  // Return credits a cycle after the packer pops a group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= group_pop;
+    end
+  end
+
+  // Issue size reads freely and emit reads against credits.
+  // A credit comes back 8 cycles after its read issues (request, two cycles of buffer read, three
+  // lane stages, the packer's pair stage and the registered pop), so the packer's 8 entries keep
+  // one emit group a cycle.
+  assign credit_ok = (credits != 4'd0) || credit_return;
   assign issue = reading && !flush && (!read_count[8] || credit_ok);
   assign last_issue = issue && (read_count == 9'd511);
 
@@ -78,7 +110,7 @@ module prc_encode #(
     end else if (enc_start && !reading && !waiting) begin
       reading <= 1'b1;
       read_count <= '0;
-      credits <= 3'd4;
+      credits <= 4'd8;
     end else begin
       if (issue) begin
         read_count <= read_count + 9'd1;
@@ -90,14 +122,7 @@ module prc_encode #(
       if (waiting && enc_closed) begin
         waiting <= 1'b0;
       end
-      credits <= credits - 3'(issue && read_count[8]) + 3'(group_pop);
-    end
-  end
-
-  // Hold the half for the page
-  always_ff @(posedge clk) begin
-    if (enc_start && !reading && !waiting) begin
-      half <= enc_half;
+      credits <= credits - 4'(issue && read_count[8]) + 4'(credit_return);
     end
   end
 
@@ -112,32 +137,28 @@ module prc_encode #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
+      rdb_half <= bank_select;
       rdb_addr <= read_count[7:1];
       rdb_pair <= read_count[0];
       request_emit <= read_count[8];
     end
   end
 
-  assign rdb_half = half;
-
-  // Track results through the buffer read and the lanes
+  // Track results through the buffer read and the three lane stages
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      data_valid <= 1'b0;
-      word_valid <= 1'b0;
-      lane_valid <= 1'b0;
+      result_valid <= '0;
     end else begin
-      data_valid <= rdb_en;
-      word_valid <= data_valid;
-      lane_valid <= word_valid;
+      result_valid <= {result_valid[3:0], rdb_en};
     end
   end
 
   always_ff @(posedge clk) begin
-    data_emit <= request_emit;
-    word_emit <= data_emit;
-    lane_emit <= word_emit;
+    result_emit <= {result_emit[3:0], request_emit};
   end
+
+  assign lane_valid = result_valid[4];
+  assign lane_emit = result_emit[4];
 
   // Release the half after its last read
   always_ff @(posedge clk) begin

@@ -48,6 +48,8 @@ module prc_packer #(
   logic [27:0]          page_number;
   logic                 size_done;
   logic [7:0]           size_count;
+  logic                 size_valid;
+  logic [7:0]           size_sum_q;
   logic [15:0]          total;
   logic [15:0]          offsets [1:63];
   logic [3:0]           header_count;
@@ -60,11 +62,11 @@ module prc_packer #(
   logic [2:0]           gap_count;
 
   // Credit buffer and merge stage
-  logic [175:0]         buffer_bits [4];
-  logic [7:0]           buffer_len [4];
-  logic [1:0]           write_pointer;
-  logic [1:0]           read_pointer;
-  logic [2:0]           buffer_count;
+  logic [175:0]         buffer_bits [8];
+  logic [7:0]           buffer_len [8];
+  logic [2:0]           write_pointer;
+  logic [2:0]           read_pointer;
+  logic [3:0]           buffer_count;
   logic                 stage_valid;
   logic [175:0]         stage_bits;
   logic [7:0]           stage_len;
@@ -72,18 +74,20 @@ module prc_packer #(
   // Accumulator
   logic [511:0]         accumulator;
   logic [9:0]           fill;
+  logic                 fill_room;
 
   // Output skid
   logic                 skid_valid;
   logic [255:0]         skid_data;
   logic                 skid_last;
+  logic                 last_taken;
 
   logic                 abort_held;
   logic                 abort_start;
   logic                 abort_closed;
   logic                 fire;
   logic                 drop;
-  logic                 out_load;
+  logic                 kill;
   logic                 close_normal;
   logic                 size_result;
   logic [7:0]           size_sum;
@@ -98,6 +102,11 @@ module prc_packer #(
   logic [87:0]          pair_high;
   logic [6:0]           pair_low_len;
   logic [6:0]           pair_high_len;
+  logic                 pair_valid;
+  logic [87:0]          pair_low_q;
+  logic [87:0]          pair_high_q;
+  logic [6:0]           pair_low_len_q;
+  logic [6:0]           pair_high_len_q;
   logic [175:0]         group_bits;
   logic [7:0]           group_len;
   logic                 arrive;
@@ -106,12 +115,17 @@ module prc_packer #(
   logic                 bypass;
   logic                 merge;
   logic                 fill_full;
-  logic                 fill_room;
-  logic [8:0]           merge_offset;
+  logic                 merge_high;
   logic [9:0]           fill_sum;
   logic [9:0]           fill_next;
-  logic [175:0]         merge_bits;
+  logic [431:0]         merge_low;
   logic [511:0]         merge_shifted;
+  logic [255:0]         next_data;
+  logic                 next_last;
+  logic                 valid_if_ready;
+  logic                 valid_if_waiting;
+  logic                 skid_if_waiting;
+  logic                 taken_last;
 
   // Match aborts with the held and the closed page
   assign abort_held = abort_valid && held && (abort_tag == page_tag);
@@ -124,6 +138,19 @@ module prc_packer #(
   assign size_result = lane_valid && !lane_emit && held && !size_done;
   assign size_sum = 8'(lane_len[5:0]) + 8'(lane_len[11:6]) + 8'(lane_len[17:12]) + 8'(lane_len[23:18]);
 
+  // Register each group sum before the running total
+  always_ff @(posedge clk) begin
+    if (rst || enc_start) begin
+      size_valid <= 1'b0;
+    end else begin
+      size_valid <= size_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    size_sum_q <= size_sum;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       size_done <= 1'b0;
@@ -133,9 +160,9 @@ module prc_packer #(
       size_done <= 1'b0;
       size_count <= '0;
       total <= '0;
-    end else if (size_result) begin
+    end else if (size_valid) begin
       size_count <= size_count + 8'd1;
-      total <= total + 16'(size_sum);
+      total <= total + 16'(size_sum_q);
       if (size_count == 8'd255) begin
         size_done <= 1'b1;
       end
@@ -143,15 +170,15 @@ module prc_packer #(
   end
 
   always_ff @(posedge clk) begin
-    if (size_result && size_count == 8'd255) begin
-      enc_length <= total + 16'(size_sum);
+    if (size_valid && size_count == 8'd255) begin
+      enc_length <= total + 16'(size_sum_q);
     end
   end
 
   // Keep the line offsets
   always_ff @(posedge clk) begin
     for (int j = 1; j < 64; j++) begin
-      if (size_result && size_count == 8'(4 * j)) begin
+      if (size_valid && size_count == 8'(4 * j)) begin
         offsets[j] <= total;
       end
     end
@@ -199,14 +226,31 @@ module prc_packer #(
   assign pair_high = 88'(lane_bits[131:88]) | (88'(lane_bits[175:132]) << lane_len[17:12]);
   assign pair_low_len = 7'(lane_len[5:0]) + 7'(lane_len[11:6]);
   assign pair_high_len = 7'(lane_len[17:12]) + 7'(lane_len[23:18]);
-  assign group_bits = 176'(pair_low) | (176'(pair_high) << pair_low_len);
-  assign group_len = 8'(pair_low_len) + 8'(pair_high_len);
+
+  // Register the two pairs before the group join
+  always_ff @(posedge clk) begin
+    if (rst || drop) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= lane_valid && lane_emit && held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_low_q <= pair_low;
+    pair_high_q <= pair_high;
+    pair_low_len_q <= pair_low_len;
+    pair_high_len_q <= pair_high_len;
+  end
+
+  assign group_bits = 176'(pair_low_q) | (176'(pair_high_q) << pair_low_len_q);
+  assign group_len = 8'(pair_low_len_q) + 8'(pair_high_len_q);
 
   // Move groups through the credit buffer into the merge stage
-  assign arrive = lane_valid && lane_emit && held;
+  assign arrive = pair_valid && held;
   assign stage_ready = !stage_valid || merge;
-  assign load_from_buffer = stage_ready && (buffer_count != 3'd0);
-  assign bypass = stage_ready && (buffer_count == 3'd0) && arrive;
+  assign load_from_buffer = stage_ready && (buffer_count != 4'd0);
+  assign bypass = stage_ready && (buffer_count == 4'd0) && arrive;
   assign group_pop = load_from_buffer || bypass;
 
   always_ff @(posedge clk) begin
@@ -217,19 +261,22 @@ module prc_packer #(
       stage_valid <= 1'b0;
     end else begin
       if (arrive && !bypass) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (load_from_buffer) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
-      buffer_count <= buffer_count + 3'(arrive && !bypass) - 3'(load_from_buffer);
+      buffer_count <= buffer_count + 4'(arrive && !bypass) - 4'(load_from_buffer);
       stage_valid <= group_pop || (stage_valid && !merge);
     end
   end
 
+  // Write every arriving group at the write pointer.
+  // A bypassed group leaves the pointer where it is, so the write needs no wait for the merge
+  // decision and the entry is simply written again later.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (arrive && !bypass && write_pointer == 2'(e)) begin
+    for (int e = 0; e < 8; e++) begin
+      if (arrive && write_pointer == 3'(e)) begin
         buffer_bits[e] <= group_bits;
         buffer_len[e] <= group_len;
       end
@@ -248,11 +295,19 @@ module prc_packer #(
 
   // Merge the staged group behind the accumulator fill
   assign fill_full = fill[9] || fill[8];
-  assign fill_room = (fill <= 10'd336);
   assign merge = stage_valid && (payload_offer || fill_room);
-  assign merge_bits = merge ? stage_bits : '0;
-  assign merge_offset = {payload_offer ? fill[9] : fill[8], fill[7:0]};
-  assign merge_shifted = 512'(merge_bits) << merge_offset;
+
+  // Shift by the low fill bits first.
+  // Only the 256-bit step and the merge enable wait for the emit decision, so they come last.
+  assign merge_low = 432'(stage_bits) << fill[7:0];
+  assign merge_high = payload_offer ? fill[9] : fill[8];
+
+  always_comb begin
+    merge_shifted = merge_high ? {merge_low[255:0], 256'h0} : 512'(merge_low);
+    if (!merge) begin
+      merge_shifted = '0;
+    end
+  end
 
   // Update the fill in one cycle.
   // The sum with the staged length starts from flops, in parallel with the emit and merge
@@ -274,9 +329,11 @@ module prc_packer #(
   always_ff @(posedge clk) begin
     if (rst || enc_start) begin
       fill <= '0;
+      fill_room <= 1'b1;
       merged_count <= '0;
     end else begin
       fill <= fill_next;
+      fill_room <= (fill_next <= 10'd336);
       merged_count <= merged_count + 9'(merge);
     end
   end
@@ -291,8 +348,8 @@ module prc_packer #(
     end
   end
 
-  // Hold the page from start to close
-  assign close_normal = out_valid && out_ready && out_last && !abort_held;
+  // Close the page in the cycle after its last beat transferred
+  assign close_normal = last_taken && !abort_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -316,14 +373,16 @@ module prc_packer #(
     end
   end
 
-  // Keep the closed page through its gap
+  // Keep the closed page through its gap.
+  // The close is seen one cycle after the transfer, so the count starts at 6 and still ends the
+  // gap and the abort window with the transfer cycle as reference.
   always_ff @(posedge clk) begin
     if (rst) begin
       closed_valid <= 1'b0;
       gap_count <= '0;
     end else if (close_normal) begin
       closed_valid <= 1'b1;
-      gap_count <= 3'd7;
+      gap_count <= 3'd6;
     end else begin
       if (gap_count != 3'd0) begin
         gap_count <= gap_count - 3'd1;
@@ -355,34 +414,34 @@ module prc_packer #(
     end
   end
 
-  // Output register and skid buffer, enabled by out_ready
-  assign out_load = out_ready || !out_valid;
+  // Prepare the page-out registers for either value of out_ready.
+  // out_ready arrives late, so it only selects between these values at the register inputs.
+  assign kill = fire || drop;
+  assign next_data = skid_valid ? skid_data : offer_data;
+  assign next_last = skid_valid ? skid_last : offer_last;
+  assign valid_if_ready = !rst && !kill && (skid_valid || offer_valid);
+  assign valid_if_waiting = !rst && !kill && (out_valid || skid_valid || offer_valid);
+  assign skid_if_waiting = !rst && !kill && out_valid && (skid_valid || offer_valid);
+  assign taken_last = !rst && !kill && out_valid && out_last;
+
+  // Load the output register and the skid buffer
+  always_ff @(posedge clk) begin
+    out_valid <= out_ready ? valid_if_ready : valid_if_waiting;
+    skid_valid <= out_ready ? 1'b0 : skid_if_waiting;
+    last_taken <= out_ready ? taken_last : 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
       out_abort <= 1'b1;
-      skid_valid <= 1'b0;
-    end else if (fire || drop) begin
-      out_valid <= 1'b0;
-      out_abort <= fire;
-      skid_valid <= 1'b0;
     end else begin
-      out_abort <= 1'b0;
-      if (out_load) begin
-        out_valid <= skid_valid || offer_valid;
-        skid_valid <= 1'b0;
-      end else if (offer_valid) begin
-        skid_valid <= 1'b1;
-      end
+      out_abort <= fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : offer_data;
-      out_last <= skid_valid ? skid_last : offer_last;
-    end
+    out_data <= out_ready ? next_data : (out_valid ? out_data : next_data);
+    out_last <= out_ready ? next_last : (out_valid ? out_last : next_last);
   end
 
   always_ff @(posedge clk) begin
