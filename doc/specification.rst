@@ -809,7 +809,7 @@ Verification
 ------------
 
 The model comes first, and the top-level testbench ``tb/jackdaw_prc_tb.sv`` is written from this
-specification by someone other than the RTL's author. It checks every stream against the expected
+specification and the interface document, not from the RTL. It checks every stream against the expected
 streams in ``tests/cases/`` and every port rule of the interface document. Each run is selected with
 a plusarg.
 
@@ -846,7 +846,9 @@ a plusarg.
        limit)
 
 The testbench picks the expected streams by the DICT register, so each run works at any D. The
-workload and pattern runs are made at D = 16, 24 and 32 to cover the bounds of the dictionary size.
+sign-off bench runs at the configured D = 16 only, because it may not override parameters. The
+bounds D = 24 and 32 are covered by the model's self-test, and a run of the testbench at those sizes
+is not made yet.
 Besides the testbench, a four-state Icarus run checks
 that no control output is unknown after reset, a scan shift simulation runs through every chain,
 the idle-ratio script measures the idle ratio, the floorplan check script holds the placed design to

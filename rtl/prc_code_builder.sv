@@ -49,6 +49,15 @@ module prc_code_builder #(
   } state_t;
 
   state_t state;
+  state_t state_next;
+  logic   in_clear;
+  logic   in_idle;
+  logic   in_scan;
+  logic   in_sort;
+  logic   in_merge;
+  logic   in_depth;
+  logic   in_canon;
+  logic   in_write;
   logic   skip_code;
   logic   retry;
   logic   halve;
@@ -60,7 +69,7 @@ module prc_code_builder #(
     if (rst) begin
       clear_count <= 8'd0;
       clear_valid <= 1'b0;
-    end else if (state == CLEAR) begin
+    end else if (in_clear) begin
       clear_valid <= ~clear_count[7];
       clear_index <= clear_count[6:0];
       clear_count <= clear_count + 8'd1;
@@ -102,7 +111,7 @@ module prc_code_builder #(
   assign entry_free = ~entry_full | candidate_last;
   assign entry_load = fetch_valid & entry_free;
   assign entry_move = entry_full & candidate_last;
-  assign scan_valid = (state == SCAN) & ~scan_next[7] & (~fetch_valid | entry_free);
+  assign scan_valid = in_scan & ~scan_next[7] & (~fetch_valid | entry_free);
   assign scan_index = scan_next[6:0];
 
   always_ff @(posedge clk) begin
@@ -116,7 +125,7 @@ module prc_code_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (in_idle) begin
       scan_next <= 8'd0;
     end else if (scan_valid) begin
       scan_next <= scan_next + 8'd1;
@@ -240,7 +249,7 @@ module prc_code_builder #(
   // Insert, rotate or clear the list
   always_ff @(posedge clk) begin
     for (int i = 0; i < DICT_SIZE; i++) begin
-      if (state == IDLE) begin
+      if (in_idle) begin
         list_valid[i] <= 1'b0;
       end else if (list_rotate) begin
         if (i == 0) begin
@@ -268,7 +277,7 @@ module prc_code_builder #(
 
   // Count the filled slots
   always_ff @(posedge clk) begin
-    if (state == IDLE && bld_start) begin
+    if (in_idle && bld_start) begin
       fill <= 6'd0;
     end else if (offer_valid && !list_keep[DICT_SIZE-1] && fill != 6'(DICT_SIZE)) begin
       fill <= fill + 6'd1;
@@ -305,9 +314,9 @@ module prc_code_builder #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (state == IDLE && bld_start) begin
+      if (in_idle && bld_start) begin
         class_weight[c] <= cls_class_count[11*c +: 11];
-      end else if (state == SORT && step < 6'(SYMBOLS)) begin
+      end else if (in_sort && step < 6'(SYMBOLS)) begin
         if (step_slot && head_valid && !retry && head_class == 3'(c)) begin
           class_weight[c] <= class_weight[c] - head_count;
         end else if (!step_slot && step_symbol[2:0] == 3'(c)) begin
@@ -332,7 +341,7 @@ module prc_code_builder #(
     if (rst) begin
       insert_valid <= 1'b0;
     end else begin
-      insert_valid <= (state == SORT) & (step < 6'(SYMBOLS)) & (~step_slot | head_valid);
+      insert_valid <= in_sort & (step < 6'(SYMBOLS)) & (~step_slot | head_valid);
     end
   end
 
@@ -342,15 +351,17 @@ module prc_code_builder #(
   end
 
   // Compare the symbol with every entry
+  // Symbols are inserted from the highest down, so an entry of equal weight always has the higher
+  // symbol and moves on. The weights alone decide, which keeps the symbol bits off this path.
   always_comb begin
     for (int i = 0; i < SYMBOLS; i++) begin
-      sort_keep[i] = sort_valid[i] & ({sort_weight[i], sort_symbol[i]} < {insert_weight, insert_symbol});
+      sort_keep[i] = sort_valid[i] & (sort_weight[i] < insert_weight);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SYMBOLS; i++) begin
-      if (state == IDLE || state == CANON) begin
+      if (in_idle || in_canon) begin
         sort_valid[i] <= 1'b0;
       end else if (insert_valid && !sort_keep[i]) begin
         if (i == 0 || sort_keep[i == 0 ? 0 : i-1]) begin
@@ -367,7 +378,7 @@ module prc_code_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE || state == CANON) begin
+    if (in_idle || in_canon) begin
       active <= 6'd0;
     end else if (insert_valid) begin
       active <= active + 6'd1;
@@ -413,7 +424,7 @@ module prc_code_builder #(
   assign merge_end = second_pick & (nodes_made == active - 6'd2);
 
   always_ff @(posedge clk) begin
-    if (state != MERGE) begin
+    if (!in_merge) begin
       second_pick <= 1'b0;
       leaf_head <= 6'd0;
       nodes_made <= 6'd0;
@@ -436,7 +447,7 @@ module prc_code_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == MERGE) begin
+    if (in_merge) begin
       if (second_pick) begin
         node_weight[node_tail] <= new_node;
       end else begin
@@ -447,16 +458,16 @@ module prc_code_builder #(
 
   // Load the leaf head
   always_ff @(posedge clk) begin
-    if (state == SORT) begin
+    if (in_sort) begin
       leaf_weight <= sort_weight[0];
-    end else if (state == MERGE && take_leaf) begin
+    end else if (in_merge && take_leaf) begin
       leaf_weight <= leaf_weight_after;
     end
   end
 
   // Load the node head, from the queue or from the node made now
   always_ff @(posedge clk) begin
-    if (state == MERGE) begin
+    if (in_merge) begin
       if (!take_leaf && node_pending > 6'd1) begin
         node_head_weight <= node_weight[node_head_after];
       end else if (second_pick && (node_pending == 6'd0 || (!take_leaf && node_pending == 6'd1))) begin
@@ -467,9 +478,9 @@ module prc_code_builder #(
 
   // Record the picks for the depth walk
   always_ff @(posedge clk) begin
-    if (state == MERGE) begin
+    if (in_merge) begin
       pick_leaf <= {pick_leaf[PICKS-2:0], take_leaf};
-    end else if (state == DEPTH) begin
+    end else if (in_depth) begin
       pick_leaf <= pick_leaf >> 2;
     end
   end
@@ -504,7 +515,7 @@ module prc_code_builder #(
   assign depth_end = step_last;
 
   always_ff @(posedge clk) begin
-    if (state != DEPTH) begin
+    if (!in_depth) begin
       depth_root <= 1'b1;
       node_depth <= 5'd0;
       depth_count_same <= 6'd0;
@@ -525,9 +536,9 @@ module prc_code_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == SORT) begin
+    if (in_sort) begin
       depth_overflow <= 1'b0;
-    end else if (state == DEPTH && child_leaves != 2'd0 && child_depth > 5'(MAX_LENGTH)) begin
+    end else if (in_depth && child_leaves != 2'd0 && child_depth > 5'(MAX_LENGTH)) begin
       depth_overflow <= 1'b1;
     end
   end
@@ -535,9 +546,9 @@ module prc_code_builder #(
   // Set the lengths of the leaves
   always_ff @(posedge clk) begin
     for (int s = 0; s < SYMBOLS; s++) begin
-      if (state == SORT) begin
+      if (in_sort) begin
         code_length[s] <= 4'd0;
-      end else if (state == DEPTH) begin
+      end else if (in_depth) begin
         if (pick_leaf[0] && leaf_symbol_first == 6'(s)) begin
           code_length[s] <= child_depth[3:0];
         end else if (pick_leaf[1] && ((pick_leaf[0] ? leaf_symbol_second : leaf_symbol_first) == 6'(s))) begin
@@ -550,21 +561,37 @@ module prc_code_builder #(
   // Canonical codes
   // Each length's counter becomes the end of its code range, and symbols are given codes from
   // the highest index down, so every length counts down from the end of its range.
-  logic [12:0] canon_run;
-  logic [3:0]  canon_length;
-  logic [11:0] canon_count;
-  logic [11:0] canon_first;
-  logic [11:0] canon_end;
+  logic [12:0]           canon_run;
+  logic [MAX_LENGTH-1:0] canon_select;
+  logic [11:0]           canon_count;
+  logic [11:0]           canon_first;
+  logic [11:0]           canon_end;
 
-  assign canon_length = step[3:0] + 4'd1;
-  assign canon_count = length_code[canon_length];
+  // Walk the lengths with a one-hot select
+  // The select stands for step + 1 in the canonical step, kept in flops so the length registers
+  // see no step decode ahead of their enables.
+  always_ff @(posedge clk) begin
+    if (rst || !in_canon) begin
+      canon_select <= MAX_LENGTH'(1);
+    end else begin
+      canon_select <= {canon_select[MAX_LENGTH-2:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    canon_count = 12'd0;
+    for (int l = 1; l <= MAX_LENGTH; l++) begin
+      canon_count = canon_count | (canon_select[l-1] ? length_code[l] : 12'd0);
+    end
+  end
+
   assign canon_first = 12'(canon_run << 1);
   assign canon_end = canon_first + canon_count;
 
   always_ff @(posedge clk) begin
-    if (state == SORT) begin
+    if (in_sort) begin
       canon_run <= 13'd0;
-    end else if (state == CANON) begin
+    end else if (in_canon) begin
       canon_run <= 13'(canon_end);
     end
   end
@@ -580,11 +607,11 @@ module prc_code_builder #(
 
   always_ff @(posedge clk) begin
     for (int l = 1; l <= MAX_LENGTH; l++) begin
-      if (state == SORT) begin
+      if (in_sort) begin
         length_code[l] <= 12'd0;
-      end else if (state == DEPTH && child_depth == 5'(l)) begin
+      end else if (in_depth && child_depth == 5'(l)) begin
         length_code[l] <= length_code[l] + 12'(child_leaves);
-      end else if (state == CANON && canon_length == 4'(l)) begin
+      end else if (in_canon && canon_select[l-1]) begin
         length_code[l] <= canon_end;
       end else if (write_valid && write_length == 4'(l)) begin
         length_code[l] <= write_code;
@@ -597,7 +624,7 @@ module prc_code_builder #(
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= (state == WRITE) & ~step_last;
+      write_valid <= in_write & ~step_last;
     end
   end
 
@@ -635,110 +662,160 @@ module prc_code_builder #(
 
   // Step counter
   logic [5:0] step_limit;
+  logic [5:0] step_next;
 
   always_comb begin
-    case (state)
-      SORT:    step_limit = 6'(SYMBOLS + 1);
-      DEPTH:   step_limit = active - 6'd2;
-      CANON:   step_limit = 6'(MAX_LENGTH - 1);
-      WRITE:   step_limit = 6'(SYMBOLS);
-      default: step_limit = 6'd0;
-    endcase
+    step_limit = 6'd0;
+    if (in_sort) begin
+      step_limit = 6'(SYMBOLS + 1);
+    end
+    if (in_depth) begin
+      step_limit = active - 6'd2;
+    end
+    if (in_canon) begin
+      step_limit = 6'(MAX_LENGTH - 1);
+    end
+    if (in_write) begin
+      step_limit = 6'(SYMBOLS);
+    end
   end
 
   assign step_last = step == step_limit;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE || state == SCAN || state == MERGE || step_last || (state == CANON && depth_overflow)) begin
-      step <= 6'd0;
+  always_comb begin
+    if (in_idle || in_scan || in_merge || step_last || (in_canon && depth_overflow)) begin
+      step_next = 6'd0;
     end else begin
-      step <= step + 6'd1;
+      step_next = step + 6'd1;
     end
   end
 
-  // The list turns once in the sort and once in the write
-  assign list_rotate = (state == SORT || state == WRITE) && step < 6'(SYMBOLS) && step_slot;
-  assign halve = retry & (state == SORT);
+  always_ff @(posedge clk) begin
+    step <= step_next;
+  end
 
-  // Control
+  // The list turns once in the sort and once in the write
+  // The rotate enable is a flop set from the next state and step, because it fans out to
+  // every list register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_rotate <= 1'b0;
+    end else begin
+      list_rotate <= (state_next == SORT || state_next == WRITE) && step_next < 6'(DICT_SIZE);
+    end
+  end
+
+  assign halve = retry & in_sort;
+
+  // Next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      CLEAR: begin
+        if (clear_count == 8'd130) begin
+          state_next = IDLE;
+        end
+      end
+      IDLE: begin
+        if (bld_start) begin
+          state_next = SCAN;
+        end
+      end
+      SCAN: begin
+        if (scan_empty) begin
+          state_next = skip_code ? FINISH : SORT;
+        end
+      end
+      SORT: begin
+        if (step_last) begin
+          state_next = MERGE;
+        end
+      end
+      MERGE: begin
+        if (merge_end) begin
+          state_next = DEPTH;
+        end
+      end
+      DEPTH: begin
+        if (depth_end) begin
+          state_next = CANON;
+        end
+      end
+      CANON: begin
+        if (depth_overflow) begin
+          state_next = SORT;
+        end else if (step_last) begin
+          state_next = WRITE;
+        end
+      end
+      WRITE: begin
+        if (step_last) begin
+          state_next = FINISH;
+        end
+      end
+      default: begin
+        if (!write_valid && !cb_wr_en) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Register the state and its one-hot decodes
+  // The decodes are taken from the next state, so every enable in the builder starts at a flop
+  // of its own rather than at a decode of the shared state register.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= CLEAR;
+      in_clear <= 1'b1;
+      in_idle <= 1'b0;
+      in_scan <= 1'b0;
+      in_sort <= 1'b0;
+      in_merge <= 1'b0;
+      in_depth <= 1'b0;
+      in_canon <= 1'b0;
+      in_write <= 1'b0;
+    end else begin
+      state <= state_next;
+      in_clear <= state_next == CLEAR;
+      in_idle <= state_next == IDLE;
+      in_scan <= state_next == SCAN;
+      in_sort <= state_next == SORT;
+      in_merge <= state_next == MERGE;
+      in_depth <= state_next == DEPTH;
+      in_canon <= state_next == CANON;
+      in_write <= state_next == WRITE;
+    end
+  end
+
+  // Pulses, retry and skip flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
       bld_scan_done <= 1'b0;
       bld_done <= 1'b0;
       retry <= 1'b0;
       skip_code <= 1'b0;
     end else begin
-      bld_scan_done <= 1'b0;
-      bld_done <= 1'b0;
-      case (state)
-        CLEAR: begin
-          if (clear_count == 8'd130) begin
-            state <= IDLE;
-          end
-        end
-        IDLE: begin
-          retry <= 1'b0;
-          if (bld_start) begin
-            state <= SCAN;
-            skip_code <= bld_skip_code;
-          end
-        end
-        SCAN: begin
-          if (scan_empty) begin
-            bld_scan_done <= 1'b1;
-            if (skip_code) begin
-              state <= FINISH;
-            end else begin
-              state <= SORT;
-            end
-          end
-        end
-        SORT: begin
-          if (step_last) begin
-            state <= MERGE;
-          end
-        end
-        MERGE: begin
-          if (merge_end) begin
-            state <= DEPTH;
-          end
-        end
-        DEPTH: begin
-          if (depth_end) begin
-            state <= CANON;
-          end
-        end
-        CANON: begin
-          if (depth_overflow) begin
-            retry <= 1'b1;
-            state <= SORT;
-          end else if (step_last) begin
-            state <= WRITE;
-          end
-        end
-        WRITE: begin
-          if (step_last) begin
-            state <= FINISH;
-          end
-        end
-        default: begin
-          if (!write_valid && !cb_wr_en) begin
-            bld_done <= 1'b1;
-            state <= IDLE;
-          end
-        end
-      endcase
+      bld_scan_done <= in_scan & scan_empty;
+      bld_done <= (state == FINISH) & ~write_valid & ~cb_wr_en;
+      if (in_idle) begin
+        retry <= 1'b0;
+      end else if (in_canon && depth_overflow) begin
+        retry <= 1'b1;
+      end
+      if (in_idle && bld_start) begin
+        skip_code <= bld_skip_code;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && bld_start) begin
+    if (in_idle && bld_start) begin
       cb_wr_sel <= bld_half;
     end
   end
 
-  assign bld_ready = state == IDLE;
-  assign bld_busy = ~bld_ready;
+  assign bld_ready = in_idle;
+  assign bld_busy = ~in_idle;
 
 endmodule

@@ -114,6 +114,8 @@ module prc_sequencer #(
   logic [31:0]          out_bits;
   logic [15:0]          last_size;
   logic [31:0]          malformed;
+  logic [31:0]          malformed_one;
+  logic [31:0]          malformed_two;
   logic [2:0]           in_flight;
   logic [1:0]           abort_events;
   logic [2:0]           page_ends;
@@ -346,6 +348,12 @@ module prc_sequencer #(
   assign abort_events = 2'(enc_drop) + 2'(drop_aborted) + 2'(freed_aborted[0]) + 2'(freed_aborted[1]);
   assign page_ends = 3'(enc_commit) + 3'(abort_events) + 3'(fill_malformed) + 3'(drop_malformed);
 
+  // Form both malformed sums ahead of the select
+  // The ingest pulses fan out widely, so they only select between sums taken from the counter
+  // flops and never enter the carry chain.
+  assign malformed_one = malformed + 32'd1;
+  assign malformed_two = {malformed[31:1] + 31'd1, malformed[0]};
+
   always_ff @(posedge clk_root) begin
     if (rst) begin
       pages_out <= 32'd0;
@@ -361,7 +369,11 @@ module prc_sequencer #(
         last_size <= enc_length;
       end
       pages_aborted <= pages_aborted + 32'(abort_events);
-      malformed <= malformed + 32'(fill_malformed) + 32'(drop_malformed);
+      if (fill_malformed && drop_malformed) begin
+        malformed <= malformed_two;
+      end else if (fill_malformed || drop_malformed) begin
+        malformed <= malformed_one;
+      end
       in_flight <= in_flight + 3'(page_accepted) - page_ends;
     end
   end
