@@ -1,0 +1,81 @@
+# Flow stages
+
+FLOW_BLOCK ?= jackdaw_prc
+FLOW_THREADS ?= 4
+FLOW_OUT := build/$(FLOW_BLOCK)
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export FLOW_BLOCK FLOW_THREADS
+
+flow_block_dir := flow/$(FLOW_BLOCK)
+flow_common := flow/lib/common.tcl $(flow_block_dir)/setup.tcl
+flow_openroad = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log
+
+# Inputs of each stage, the previous stage by its hash
+flow_synth_inputs := flow/lib/synth.tcl $(flow_block_dir)/setup.tcl $(sort $(wildcard rtl/*.sv))
+flow_floorplan_inputs := flow/lib/floorplan.tcl $(flow_common) $(flow_block_dir)/floorplan.tcl \
+	$(flow_block_dir)/pins.tcl constraints/func.sdc $(FLOW_OUT)/synth.hash
+flow_pdn_inputs := flow/lib/pdn.tcl $(flow_common) $(flow_block_dir)/pdn.tcl constraints/func.sdc \
+	$(FLOW_OUT)/floorplan.hash
+flow_place_inputs := flow/lib/place.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/pdn.hash
+flow_cts_inputs := flow/lib/cts.tcl $(flow_common) $(flow_block_dir)/clock.tcl constraints/func.sdc \
+	$(FLOW_OUT)/place.hash
+flow_route_inputs := flow/lib/route.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/cts.hash
+flow_final_inputs := flow/lib/finish.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/route.hash
+flow_eco_inputs := $(flow_block_dir)/eco.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/final.hash
+
+.PHONY: synth floorplan pdn place cts route final eco flow-images check-floorplan check-floorplan-fault flow-force
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/floorplan.odb
+pdn: $(FLOW_OUT)/pdn.odb
+place: $(FLOW_OUT)/place.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/route.odb
+final: $(FLOW_OUT)/final.odb
+eco: $(FLOW_OUT)/eco.odb
+
+# Renew a stage's hash only when the content of its inputs changed
+# build/ is a link to a cache whose dates say nothing about the checkout, so each stage follows
+# the content of its inputs and only the hash file's date, which is rewritten on a change alone.
+$(FLOW_OUT)/%.hash: flow-force
+	@mkdir -p $(FLOW_OUT)/logs
+	@sha256sum $(flow_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+# Order the hashes after the stages that they follow
+$(FLOW_OUT)/floorplan.hash: $(FLOW_OUT)/synth.v
+$(FLOW_OUT)/pdn.hash: $(FLOW_OUT)/floorplan.odb
+$(FLOW_OUT)/place.hash: $(FLOW_OUT)/pdn.odb
+$(FLOW_OUT)/cts.hash: $(FLOW_OUT)/place.odb
+$(FLOW_OUT)/route.hash: $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/route.odb
+$(FLOW_OUT)/eco.hash: $(FLOW_OUT)/final.odb
+
+# Run the stages
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.hash
+	$(YOSYS) -q -l $(FLOW_OUT)/logs/synth.log -c flow/lib/synth.tcl
+
+$(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb $(FLOW_OUT)/cts.odb $(FLOW_OUT)/route.odb: $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.hash
+	$(call flow_openroad,$*) flow/lib/$*.tcl
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+	$(call flow_openroad,final) flow/lib/finish.tcl
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.hash
+	$(call flow_openroad,eco) $(flow_block_dir)/eco.tcl
+
+# Pictures of the placed layout
+flow-images: $(FLOW_OUT)/place.odb
+	$(call flow_openroad,images) flow/lib/images.tcl
+
+# Hold the placed database to the floorplan and scan targets
+check-floorplan: $(FLOW_OUT)/place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Show the floorplan check failing on a page-in pin moved to the north edge
+check-floorplan-fault: $(FLOW_OUT)/place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/move_pin.tcl
+	! CHECK_DB=$(FLOW_OUT)/fault/place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@echo "check-floorplan-fault: the check failed on the moved pin, as it must"

@@ -1,0 +1,92 @@
+# Jackdaw-PRC clock tree
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The kit's clock estimate of 51 ohm/um would triple the tree's insertion delay, while M5 has 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off their nets
+# The tree builder would hang the SRAMs on a macro tree of their own and clock them apart from the
+# registers beside them, so they join the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_names} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {clk rclk wclk}} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend sram_clocks [list $iterm [$net getName]]
+                $iterm disconnect
+            }
+        }
+    }
+}
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -repair_clock_nets
+
+# Hang each SRAM clock pin on the nearest leaf of its own gated clock
+foreach entry $sram_clocks {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best $root
+    set best_distance inf
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 1
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] && ![$load isClock]} {
+                continue
+            }
+            set master [[$load getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [string match CKINV* [$master getName]]} {
+                set output [[$load getInst] findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    set leaf 0
+                }
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$leaf && $driver ne "NULL"} {
+            set driver_box [[$driver getInst] getBBox]
+            set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    $iterm connect $best
+}
+
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -width 0.064 -spacing 0.064
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set drives_buffers_only 1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] && ![$load isClock]} {
+            continue
+        }
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set drives_buffers_only 0
+            break
+        }
+    }
+    if {$drives_buffers_only} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}

@@ -1,0 +1,107 @@
+# Jackdaw-PRC flow settings
+
+# Design
+set design_name jackdaw_prc
+set rtl_files [lsort [glob rtl/*.sv]]
+set constraint_file constraints/func.sdc
+set thread_count 4
+if {[info exists ::env(FLOW_THREADS)]} {
+    set thread_count $::env(FLOW_THREADS)
+}
+
+# Platform
+if {![info exists ::env(FLOW_HOME)]} {
+    set ::env(FLOW_HOME) /opt/orfs/flow
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+
+# Threshold flavours, the first giving flops, ties and clock buffers
+set flavours {L R SL}
+set cell_lefs {}
+foreach flavour $flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+proc corner_libraries {corner} {
+    global library_dir flavours
+    set libraries {}
+    foreach flavour $flavours {
+        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libraries $library_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${stamp}.lib.gz
+        }
+        lappend libraries $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+    }
+    return $libraries
+}
+
+# Macros, each with a typical view only
+set macro_names {fakeram7_128x64 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libraries {}
+foreach macro $macro_names {
+    lappend macro_lefs $platform_dir/lef/$macro.lef
+    lappend macro_libraries $library_dir/$macro.lib
+}
+
+# Corners, the slow one first
+set corners {slow}
+set corner_flavour(slow) SS
+set corner_flavour(fast) FF
+
+# Cells kept out of every stage
+# DFFHQx4 has no scan twin and the x1p and xp cells crowd the pins. SLVT would leak too much in flops,
+# clock gates and clock buffers.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# Synthesis
+set synth_period 1111
+set synth_flop_library $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set core_utilization 0.51
+set core_aspect 1.6
+set core_margin 2.16
+set narrow_ratio [expr {51.0 / 55.0}]
+set row_halo {1.08 0.54}
+set page_buffer_channel 20.0
+set classifier_width 24.0
+set count_bank_channel 12.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set west_pin_layer M6
+set east_pin_layer M4
+set edge_pin_layer M5
+set pin_corner_margin 4.0
+
+# Power grid
+set rail_pitch 0.54
+set lower_strap_pitch 5.4
+set upper_strap_pitch 10.8
+set top_strap_pitch 21.6
+set top_strap_width 1.6
+
+# Placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 15
+
+# Routing
+set route_adjustment 0.25
+
+# Finish
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
