@@ -367,10 +367,14 @@ power straps are therefore sparse over both columns.
 
 Each edge's ports form one group, ordered by bus and bit, and one script places every pin from
 the die width. Every port register sits at its edge, and no port path has logic ahead of its first
-register beyond a buffer, except ``out_ready``, which drives the enables of the page-out registers.
+register beyond a buffer, except ``out_ready``, which drives the enables of the page-out registers,
+and the APB inputs. The APB slave answers with zero wait states, so its address decode and write
+enables sit between the pins and the registers. The 5 ns input budget leaves about 5 ns of the
+``pclk`` cycle for that logic.
 
 The power grid runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps fed from block pins on
-M9. Each SRAM is counted at 3 mW in the static drop, which must stay within 2% of the supply on each
+M9. M6 and M8 both run horizontally, so narrow M7 straps (0.544 um, under each M9 strap) join them.
+Note that these are the only supply wires on M7, which otherwise carries signals. Each SRAM is counted at 3 mW in the static drop, which must stay within 2% of the supply on each
 rail. The controller's own grid takes its share of the drop, so the 2% applies to the block alone.
 
 Narrow revision

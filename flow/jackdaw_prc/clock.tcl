@@ -45,7 +45,7 @@ foreach entry $sram_clocks {
         set pending [lrange $pending 1 end]
         set leaf 1
         foreach load [$net getITerms] {
-            if {![$load isInputSignal] && ![$load isClock]} {
+            if {![$load isInputSignal]} {
                 continue
             }
             set master [[$load getInst] getMaster]
@@ -78,7 +78,7 @@ foreach net [$block getNets] {
     }
     set drives_buffers_only 1
     foreach load [$net getITerms] {
-        if {![$load isInputSignal] && ![$load isClock]} {
+        if {![$load isInputSignal]} {
             continue
         }
         if {![string match BUF* [[[$load getInst] getMaster] getName]]} {

@@ -1,0 +1,128 @@
+Run records
+===========
+
+Each run that decided something has a row here and a short record below. Slack is setup slack at
+SS (0.63 V, 100 C) with the functional constraints, 5% derates, the 10% SRAM derate and the 33 ps
+uncertainty, from placement parasitics and ideal clocks unless the row says otherwise. Hold,
+DRC and detailed-routing figures wait for the clock tree and routing stages, so those columns are
+empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 12 8 10 8 10
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cells (placed)
+   * - r01
+     - working tree before commit 5542a55, D = 24
+     - global placement
+     - -576.4
+     - -106.2
+     -
+     - not run
+     -
+     - 75,996
+   * - r02
+     - working tree before commit 0037a6d, D = 16
+     - global route
+     - +56.1
+     - 0
+     -
+     - 0
+     -
+     - 68,585
+   * - r03
+     - 8e26ebd, D = 16
+     - global route
+     - +124.5
+     - 0
+     -
+     - 0
+     -
+     - 68,852
+
+r01: first placements at D = 24
+-------------------------------
+
+The first synthesis at the planned dictionary size gave 73,049 cells (9,310 um2 of cells and
+4,013 um2 of macros), against the plan's 50,000. The packer (21,281 cells) and the code builder
+(17,993) held half of them. The first placement missed setup by 370 ps, and a second placement of
+a later working tree by 576 ps. The endpoints that failed, grouped by register:
+
+.. code-block:: text
+
+   u_encode_lane[0..3].enc_bits   44 each   -550 to -576
+   u_encode_lane[0..3].enc_len     6 each   -477 to -518
+   u_packer.out_data              58        -131.7
+   u_packer.skid_data             32         -98.2
+   u_packer.accumulator          102         -79.2
+   u_encode.read_count             2         -62.7
+   u_encode.credits                2         -19.5
+   u_code_builder.length_code      9          -8.6
+   u_packer.total                  1          -2.6
+
+The worst path ran from the encoder's half select (``u_encode.rdb_half``) through the code-bank
+multiplexer, the dictionary fan-out to four lanes, 32-bit compares and the code select into
+``enc_bits``, about 20 cells and 1,430 ps. The page buffer's read register sits west and the lanes
+east, so the word also crossed the die in that cycle. The page-out paths started at ``out_ready``
+(450 ps into the cycle) and went through the output register's load logic.
+
+The fix was made in the RTL. ``DICT_SIZE`` was set to 16, the accepted size nearest the planned
+cell count. The encoder lanes got three stages (a word register beside the lane, a registered one-hot
+hit and class, then the code select), the code-bank select became a register loaded at the start of
+a page, and the credit buffer grew from four to eight entries so that the emit pass still takes one
+group a cycle. ``out_ready`` now only selects between precomputed values at the page-out and skid
+registers. The throughput stayed at 588 cycles per page.
+
+r02: pipelined encoder at D = 16
+--------------------------------
+
+Placement met setup with 56 ps to spare, and global routing had no overflow (M2 38%, M3 31%, M6
+11% of the resources used). The remaining near-critical paths were in the code builder
+(``insert_weight``, ``length_code``) and in the sequencer's malformed counter, which started at the
+ingest's ``fill_malformed``. The builder's state decodes and its list rotate enable were made
+registers, and the counter's increment was formed from the counter alone with the ingest's pulse
+selecting it. The cycle counts at the ports did not change.
+
+r03: the landed state
+---------------------
+
+This is the CI run of commit 8e26ebd on a clean checkout (RTL as committed in 0037a6d), at eight
+threads. Synthesis gave 71,127 cells with 9,204 um2 of cells and 12,693 flops, all ``DFFHQNx1``,
+which has a scan twin. The floorplan sized the core to 204.12 x 127.44 um (die 208.44 x 131.76 um)
+for 50.8% starting utilization at an aspect of 1.602. Placement gave 68,852 cells, of which 3.8%
+are SLVT, and met setup with 124.5 ps to spare. Hold, with ideal clocks, had 13.1 ps.
+
+.. code-block:: text
+
+   place: 68852 cells, LVT 16548, RVT 49696, SLVT 2608 (3.8%)
+   place: wns 124.5 ps, tns 0.0 ps
+   worst slack min 13.12
+   M2  620875  239900  38.64%  0 / 0 / 0
+   M3  803653  247184  30.76%  0 / 0 / 0
+   M6  477098   50102  10.50%  0 / 0 / 0
+   Total 3640086  674026  18.52%  0 / 0 / 0
+
+The worst path runs from ``u_ingest.drop_aborted`` through the aborted-pages counter's carry chain
+into ``u_sequencer.pages_aborted[29]``, about 15 cell levels, and logic rather than wire dominates.
+The next paths are in the code builder (``step`` to ``insert_weight`` and ``class_weight``), also at
+about +125 ps. Every port budget is met: page-in with 458 ps to spare, notices 407, ``out_ready``
+227 and page-out 330 (figures from the same netlist in a placement of the same settings).
+
+An earlier placement of the same netlist missed by 370 ps because global placement ran with
+``-skip_io``, so the placer ignored the pins and put output buffers up to 140 um from their pins.
+The flow now places with the pins in view.
+
+The cell count is 1.42 times the planned 50,000 at the smallest accepted dictionary, so it is
+reported here rather than changed. The packer holds 25,898 cells (its 512-bit accumulator and
+shifter, the header multiplexer, the eight-entry credit buffer and the enable multiplexers of a
+library without enable flops) and the code builder 13,755 (the sorted dictionary list and the
+symbol sort array with their insertion multiplexers and comparators). Not run in this record:
+clock tree, routing, extraction and the whole sign-off.
