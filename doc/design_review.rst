@@ -6,8 +6,8 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 corners, the clock and power plans, and the design's own hazards. Rows 1 to 15 are the faults found
 that way, each with the case that fails on the plan as first written. Rows A to D are further cases
 found by reading the corrected plan. Every fix is part of the specification and the interface
-document. A covering run marked "planned" has not been run yet, and the model self-test is
-``make model``.
+document. A covering run marked "planned" has not been run yet. The model self-test is ``make model``, and
+the bench runs are those of ``make bench``. Runs r01 to r03 are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        free-running clock, and the reset's minimum length (40 ``clk`` cycles) includes the pipeline
        and the gate latency.
      - Four-state Icarus run, ``+test=core_reset``, ``+test=both_resets``
-     - planned
+     - Bench passes (commit c053b56), four-state run planned
    * - 2
      - Serious
      - The first page after a reset, or after a core reset in mid-classify, meets a count table
@@ -38,7 +38,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        classified. A page aborted after its classification began still runs its scan.
      - ``+test=core_reset`` (mid-classify), ``+test=aborts`` (abort during classify), each followed
        by pages checked against the model. Model self-test: the table is clear after every page.
-     - Model passes, bench planned
+     - Model and bench pass
    * - 3
      - Serious
      - A notice arrives in the cycle of page P's first beat, or while that beat waits in the skid
@@ -48,7 +48,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        the page when it reaches its half.
      - ``+test=aborts`` (notice one cycle before, in and after the first beat, and while beat 0
        waits for a free half)
-     - planned
+     - Bench passes
    * - 4
      - Serious
      - A notice for P arrives while P's last beat is accepted. It reaches the packer after
@@ -58,14 +58,14 @@ document. A covering run marked "planned" has not been run yet, and the model se
        if the page has moved on.
      - ``+test=aborts`` (every cycle around an accepted ``out_last``, with the next page ready),
        ``+test=backpressure``
-     - planned
+     - Bench passes
    * - 5
      - Serious
      - After the last page of a burst the root gate closes with a counter snapshot still in flight,
        so the APB side never sees the final counts and a polling driver waits for ever.
      - The root gate stays open until the APB side has taken the latest values.
      - ``+test=apb`` (every counter read after the block goes idle)
-     - planned
+     - Bench passes
    * - 6
      - Serious
      - An early or late ``in_last``, or a core reset alone in mid-page while the upstream goes on,
@@ -74,7 +74,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - Pages are framed by ``in_last``, malformed pages are dropped and counted, and ``out_abort``
        is held high during the core reset.
      - ``+test=malformed``, ``+test=core_reset`` (mid-ingest and mid-emit, then clean pages)
-     - planned
+     - Bench passes
    * - 7
      - Moderate
      - Under back-pressure the packer learns of a low ``out_ready`` a cycle late while three more
@@ -84,7 +84,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        accumulator (eight entries, to cover the credit round trip of the pipelined lanes).
      - ``+test=backpressure`` on incompressible pages, placed timing without a stall path across
        the block
-     - planned
+     - Bench passes, no stall path in placed timing (r03)
    * - 8
      - Moderate
      - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
@@ -93,14 +93,14 @@ document. A covering run marked "planned" has not been run yet, and the model se
        match. Only classes get the minimum weight of one.
      - ``+test=patterns`` (all-zero page, fewer than D repeated values). Model self-test: the
        all-zero page costs 1,024 bits at every D.
-     - Model passes, bench planned
+     - Model and bench pass
    * - 9
      - Moderate
      - With pages back to back, page N+1's classification resets the class counters while the
        builder still forms page N's weights, so a weight wraps in 11 bits.
      - The summed class counts are copied into the builder when classification ends.
      - ``+test=workload``, every stream compared bit for bit with the model
-     - planned
+     - Bench passes
    * - 10
      - Minor
      - The header is 7, 8 or 9 beats and the code build grows with D+8, so the claim that no
@@ -108,7 +108,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - Header beats and build cycles are given as functions of D, and the period is derived at
        D = 32 (about 880 cycles worst).
      - ``+test=workload`` at D = 16, 24 and 32. Model self-test: header beats at every D.
-     - Model passes, bench planned
+     - Model passes, bench at D = 16 passes, at 24 and 32 planned
    * - 11
      - Moderate
      - Port budgets count from the mean clock arrival, but port registers on the free-running
@@ -134,7 +134,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - The SRAMs of a column abut or stand a few rows apart (86.4 um), and the 10 um rule applies
        only to channels that face pins.
      - Floorplan check script
-     - planned
+     - Floorplan check passes in CI (r03)
    * - 14
      - Moderate
      - Over the M1 to M4 blockage only M6 runs west to east, so the page-in bus (287 pins) and the
@@ -142,7 +142,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - M6 is the crossing layer, its straps are sparse over the columns, and the page-in port
        registers sit in the channel about 20 um in.
      - Global-route congestion map over the page buffer
-     - planned
+     - No global-route overflow (r03), map planned
    * - 15
      - Moderate
      - With a register between the count bank's read and the compare, a value seen in cycles 1
@@ -152,7 +152,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        cover every distance.
      - ``+test=patterns`` (distances 1 to 4, takeovers). Model self-test: the cycle model of the
        bank matches the update rule, and fails at distance 3 with the extra register.
-     - Model passes, bench planned
+     - Model and bench pass
    * - A
      - Serious
      - A notice for a page that is still waiting at page-in (``in_ready`` low for a full buffer, a
@@ -162,7 +162,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        its first cycle. The mark is held through the wake and the core reset, and the page is
        dropped when it is accepted.
      - ``+test=aborts`` (notice while waiting, through a wake and a core reset)
-     - planned
+     - Bench passes
    * - B
      - Serious
      - An abort that matches a page just after its ``out_last`` reaches the pins after the
@@ -171,7 +171,7 @@ document. A covering run marked "planned" has not been run yet, and the model se
        c+8. Notices up to c+5 abort the page, and the abort latency is exactly 3 cycles, so
        ``out_abort`` falls inside the gap.
      - ``+test=aborts`` (notices at c-2 to c+7)
-     - planned
+     - Bench passes
    * - C
      - Serious
      - A registered ``out_ready`` cannot implement valid/ready. The block sees a low ready one cycle
@@ -179,14 +179,14 @@ document. A covering run marked "planned" has not been run yet, and the model se
      - ``out_ready`` enables the page-out register and its skid mux directly. Its fan-out is
        budgeted in the about 600 ps left after the 450 ps input delay.
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
-     - planned
+     - Bench passes, out_ready paths meet at placement (r03), clock-tree run planned
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,
        so every counter reads zero until the next page.
      - When the core sees an APB reset it opens the root gate and sends a fresh snapshot.
      - ``+test=apb`` (APB reset in idle), ``+test=apb_reset``
-     - planned
+     - Bench passes
 
 The review also checked these points and found that they hold: the throughput budget (776 to 826
 cycles at the worst scan), the 16-bit line offsets (at most 45,056 bits), the 11-bit counts (at most

@@ -853,7 +853,52 @@ The testbench picks the expected streams by the DICT register, so each run works
 sign-off bench runs at the configured D = 16 only, because it may not override parameters. The
 bounds D = 24 and 32 are covered by the model's self-test, and a run of the testbench at those sizes
 is not made yet.
-Besides the testbench, a four-state Icarus run checks
-that no control output is unknown after reset, a scan shift simulation runs through every chain,
-the idle-ratio script measures the idle ratio, the floorplan check script holds the placed design to
-the floorplan and scan targets, and the sign-off command checks the rest.
+Besides the testbench, the floorplan check script (``make check-floorplan``) holds the placed design
+to the floorplan targets, and the sign-off command checks the rest. A four-state Icarus run (no
+control output unknown after reset), a scan shift simulation through every chain and the idle-ratio
+script are planned and not in the repository yet.
+
+Surviving mutants and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant draws (seeds 1 and 2) pass their bars, but these mutants survive. Each is
+listed with the reason that no test from the ports catches it yet. None has been removed by a change
+of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why it survives
+   * - ``prc_encode``: ``credits[0]`` inverted in ``credits != 0``
+     - Fewer reads are outstanding, so a beat can come about a cycle later after back-pressure. The
+       stream is unchanged and no port rule sets the spacing of beats.
+   * - ``prc_classify``: ``~rda_en`` stuck at 1 in ``drained``
+     - Redundant in every state reachable from reset, because ``drained`` is already 0 in the only
+       cycle where ``rda_en`` is high while draining.
+   * - Ingest unit clock inverted at its gate
+     - The ingest flops read only port registers on the free-running clock, so the inversion makes the
+       unit report one cycle sooner and the block runs a cycle faster, with the same port behaviour.
+   * - ``prc_ingest``: ``head_first`` stuck at 0 in ``fill_malformed``
+     - Unreachable: a first beat is consumed only while the page state is idle or dropping.
+   * - ``prc_classify_lane``: bit 8 of a class counter stuck at 0 at the adder input
+     - Unreachable: the bit matters only on a 257th word, and a lane sees 256 words of a page.
+   * - Seed 2: class test of lane 0 with ``word[7]`` ignored, a class-count bit, the low bit of a
+       sort weight
+     - The 48 vector pages do not hold a word that tells them apart (for example 0x12340080 in
+       lane 0). They need new page content in the generator, which is not written yet.
+   * - Seed 2: ``prc_sequencer`` window count loads 1 instead of 5, ``prc_packer`` ``gap_count != 0``
+       stuck at 1, ``prc_ingest`` ``index_after`` with ``beat_valid`` inverted; seed 1:
+       ``prc_packer`` ``bypass`` stuck at 0
+     - Not analysed yet.
+
+Known weaknesses, found by reading the RTL and not yet answered by a test:
+
+- A malformed page whose ``in_last`` comes early can let the next page's first beat in while no half
+  is free. The beat then waits in the skid buffer instead of being held off at the pins. The port
+  behaviour stays within the interface document, but the case has no directed test.
+- Three pages in flight with the same page number would need more than the one deferred abort slot
+  of the notice watcher. Two are handled and tested.
+- The bench runs at D = 16 only, because the sign-off bench may not override parameters. The RTL
+  passed every run at D = 24 before the size was changed, and the model covers 16, 24 and 32.
