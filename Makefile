@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-.PHONY: all test model cases bench signoff-early check-floorplan ci clean
+.PHONY: all model cases bench four-state ci clean
 
 all: place
 
@@ -17,6 +17,10 @@ cases:
 # bench on the RTL through the sign-off command
 bench:
 	signoff run signoff/jackdaw_prc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+# four-state reset check in Icarus
+four-state:
+	bash scripts/four_state.sh
 
 -include flow/flow.mk
 

@@ -723,7 +723,11 @@ module prc_code_builder #(
       end
       SCAN: begin
         if (scan_empty) begin
-          state_next = skip_code ? FINISH : SORT;
+          if (skip_code) begin
+            state_next = FINISH;
+          end else begin
+            state_next = SORT;
+          end
         end
       end
       SORT: begin

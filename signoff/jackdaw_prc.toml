@@ -32,3 +32,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# own checks, each planted with a fault that it must catch
+[[fault]]
+name = "core_reset_never_asserts"
+build = "sed -i 's/reset <= ~hold_q;/reset <= 1'\"'\"'b0;/' rtl/prc_reset.sv"
+command = "bash scripts/four_state.sh"
+says = "FOURSTATE FAIL"
