@@ -28,7 +28,7 @@ the bench runs are those of ``make bench``. Runs r01 to r03 are in the run recor
        free-running clock, and the reset's minimum length (40 ``clk`` cycles) includes the pipeline
        and the gate latency.
      - Four-state Icarus run, ``+test=core_reset``, ``+test=both_resets``
-     - Bench passes (commit c053b56), four-state run planned
+     - Bench and four-state run pass
    * - 2
      - Serious
      - The first page after a reset, or after a core reset in mid-classify, meets a count table

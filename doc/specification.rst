@@ -853,10 +853,11 @@ The testbench picks the expected streams by the DICT register, so each run works
 sign-off bench runs at the configured D = 16 only, because it may not override parameters. The
 bounds D = 24 and 32 are covered by the model's self-test, and a run of the testbench at those sizes
 is not made yet.
-Besides the testbench, the floorplan check script (``make check-floorplan``) holds the placed design
-to the floorplan targets, and the sign-off command checks the rest. A four-state Icarus run (no
-control output unknown after reset), a scan shift simulation through every chain and the idle-ratio
-script are planned and not in the repository yet.
+Besides the testbench, the four-state Icarus run (``make four-state``) checks on every cycle after
+both resets, held at their minimum lengths, that no control output is unknown, the floorplan check
+script (``make check-floorplan``) holds the placed design to the floorplan targets, and the sign-off
+command checks the rest. A scan shift simulation through every chain and the idle-ratio script are
+planned and not in the repository yet.
 
 Surviving mutants and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,12 +36,12 @@ estimate until the routed sign-off runs.
 
 Closed: the specification and interface document, the reference model and its decoder, the full
 RTL at `DICT_SIZE` = 16, the self-checking testbench (ten runs, all passing), coverage and mutants
-through the sign-off command, and the flow through global placement and global routing with timing
-met at placement.
+through the sign-off command, the four-state reset check, and the flow through global placement and
+global routing with timing met at placement.
 
 Open: scan insertion, the clock tree, detailed routing, the GDS and hand-off views, the whole
-sign-off run, the own scripts for the idle ratio, the SLVT share, the four-state run and the scan
-shift, and the narrow revision. The design is not signed off. `signoff/pending` will list every
+sign-off run, the own scripts for the idle ratio, the SLVT share and the scan shift, and the narrow
+revision. The design is not signed off. `signoff/pending` will list every
 failing item once the whole sign-off has run. The block has 71,127 synthesized cells against
 the planned 50,000, mostly in the packer and the code builder (see `runs/index.rst`).
 
@@ -57,10 +57,11 @@ be edited.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage and mutants, flow through global placement, early sign-off and the floorplan check |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check (about 30 minutes on 8 threads) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
+| `make four-state` | Four-state Icarus run from both resets; no control output may be unknown |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | Flow stages; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed |
 | `make check-floorplan` | Holds the placed design to the floorplan targets |
 
