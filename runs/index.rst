@@ -47,6 +47,15 @@ empty.
      - 0
      -
      - 68,852
+   * - r04
+     - 58a9155, D = 16
+     - global route
+     - +92.6
+     - 0
+     -
+     - 0
+     -
+     - 68,887
 
 r01: first placements at D = 24
 -------------------------------
@@ -126,3 +135,21 @@ shifter, the header multiplexer, the eight-entry credit buffer and the enable mu
 library without enable flops) and the code builder 13,755 (the sorted dictionary list and the
 symbol sort array with their insertion multiplexers and comparators). Not run in this record:
 clock tree, routing, extraction and the whole sign-off.
+
+r04: the four-state check and the builder's scan exit
+-----------------------------------------------------
+
+This is the CI run of commit 58a9155 on a clean checkout, which adds the four-state check and
+rewrites the code builder's scan exit as an if-else so that Icarus elaborates it. The logic is the
+same, but synthesis mapped it slightly differently (71,107 cells, 9,205 um2), and placement moved
+with it: setup slack fell from +124.5 to +92.6 ps and hold was 12.95 ps. The worst path now runs
+in the code builder, from ``active[4]`` into ``node_weight[7][9]`` (the Huffman merge step).
+Global routing again had no overflow (M2 38.3%, M3 30.4%). The whole CI run took 29.7 minutes on
+eight threads, of which placement took about 20.
+
+.. code-block:: text
+
+   place: 68887 cells, LVT 16627, RVT 49734, SLVT 2526 (3.7%)
+   place: wns 92.6 ps, tns 0.0 ps
+   worst slack min 12.95
+   6 passed, 0 failed

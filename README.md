@@ -20,13 +20,13 @@ estimate until the routed sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns) | setup slack +124.5 ps after placement | r03, commit 8e26ebd |
-| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page | bench `+test=workload`, commit 8e26ebd |
+| Clock `clk` | 900 MHz (1.111 ns) | setup slack +92.6 ps after placement (hold +13.0 ps, ideal clocks) | r04, commit 58a9155 |
+| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page | bench `+test=workload`, commit 58a9155 |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count) | r01 |
-| Cells | about 50,000 (ceiling 100,000) | 71,127 synthesized, 68,852 placed | r03 |
-| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um | r03 |
-| SLVT share | at most 28% of cells | 3.8% after placement | r03 |
-| Global-route overflow | none | 0 | r03 |
+| Cells | about 50,000 (ceiling 100,000) | 71,107 synthesized, 68,887 placed | r04 |
+| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um | r04 |
+| SLVT share | at most 28% of cells | 3.7% after placement | r04 |
+| Global-route overflow | none | 0 | r04 |
 | Setup and hold at SS and FF with extracted parasitics | no negative slack | not run yet | |
 | Static IR drop | 2% per rail | not run yet | |
 | Idle power | at most 15% of full-load standard-cell power | not run yet | |
@@ -42,7 +42,7 @@ global routing with timing met at placement.
 Open: scan insertion, the clock tree, detailed routing, the GDS and hand-off views, the whole
 sign-off run, the own scripts for the idle ratio, the SLVT share and the scan shift, and the narrow
 revision. The design is not signed off. `signoff/pending` will list every
-failing item once the whole sign-off has run. The block has 71,127 synthesized cells against
+failing item once the whole sign-off has run. The block has 71,107 synthesized cells against
 the planned 50,000, mostly in the packer and the code builder (see `runs/index.rst`).
 
 ## Tools
