@@ -92,7 +92,10 @@ set top_strap_pitch 21.6
 set top_strap_width 1.6
 
 # Placement
+# One free site beside each cell on both sides: r06's first detailed-routing pass left 10,662 end-of-line
+# keep-out and 5,077 recheck markers on M2, where the pins of abutting cells compete for access.
 set place_density 0.62
+set cell_padding 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -100,7 +103,10 @@ set clock_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin 15
+# The specification's hold uncertainty of 10 ps is already in the constraints, so the margin only covers
+# the step from estimated to extracted parasitics. At 15 ps, 8,857 endpoints (mostly scan links) took
+# 7,876 hold buffers in r06.
+set hold_margin 5
 
 # Routing
 set route_adjustment 0.25

@@ -34,6 +34,13 @@ proc open_stage {stage} {
     read_db $out_dir/$stage.odb
     apply_constraints
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_cell_padding
+}
+
+# Keep free sites beside each cell in every legalization of the session
+proc set_cell_padding {} {
+    global cell_padding
+    set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc apply_constraints {} {

@@ -4,7 +4,8 @@ source flow/lib/common.tcl
 open_stage pdn
 
 # Place globally, timing and routing driven
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding -timing_driven \
+    -routability_driven
 
 # Stitch the scan chains by location
 source $block_dir/scan_stitch.tcl

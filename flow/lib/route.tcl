@@ -8,7 +8,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Route in detail on the global routes
-detailed_route -output_drc $out_dir/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/reports/route.drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 
 # Report antennas left after the global-route repair
 check_antennas -report_file $out_dir/reports/route.antenna.txt
