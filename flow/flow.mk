@@ -20,6 +20,7 @@ flow_pdn_inputs := flow/lib/pdn.tcl $(flow_common) $(flow_block_dir)/pdn.tcl con
 flow_place_inputs := flow/lib/place.tcl $(flow_common) $(flow_block_dir)/scan_stitch.tcl constraints/func.sdc \
 	$(FLOW_OUT)/pdn.hash
 flow_cts_inputs := flow/lib/cts.tcl $(flow_common) flow/lib/clock_report.tcl $(flow_block_dir)/clock.tcl \
+	$(flow_block_dir)/clock_balance.tcl \
 	constraints/func.sdc $(FLOW_OUT)/place.hash
 flow_grt_inputs := flow/lib/grt.tcl $(flow_common) flow/lib/clock_report.tcl constraints/func.sdc $(FLOW_OUT)/cts.hash
 flow_route_inputs := flow/lib/route.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/grt.hash

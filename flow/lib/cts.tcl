@@ -19,6 +19,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# Bring the port registers to the mean arrival, then read the constraints again against the new mean
+if {[file exists $block_dir/clock_balance.tcl]} {
+    source $block_dir/clock_balance.tcl
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 report_cts -out_file $out_dir/reports/cts.txt
 report_clock_skew -digits 1 > $out_dir/reports/cts.skew.txt
 report_clock_latency_at_ports cts

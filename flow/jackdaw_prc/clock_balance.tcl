@@ -1,0 +1,305 @@
+# Jackdaw-PRC port register balance
+#
+# Port budgets count from the mean clock arrival, and every port register must reach the clock within
+# 30 ps of that mean at every corner (the specification's timing budget). The tree builder leaves two
+# groups outside that window: the page-in registers behind the ingest port gate come early, and the
+# free-running island, which hangs below a chain of delay buffers, comes late. This step moves each
+# group as a whole at the root of its own branch, judged on the arrivals at both corners:
+# - a late group loses buffers from the single-load chain above it;
+# - an early group gets buffers added ahead of the clock pin of the gate that drives its branch.
+# It runs on the built tree with the constraints read again and placement parasitics, before timing
+# repair, and stops when no group improves.
+
+set balance_target 20e-12
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_register_buffer BUFx2_ASAP7_75t_L
+set balance_rounds 4
+
+# Registers on port paths, by instance name
+proc balance_port_cells {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne "scan_en"} {
+            lappend inputs $port
+        }
+    }
+    set cells [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    return $cells
+}
+
+# Rising arrival of a clock at a pin, {corner seconds}
+proc balance_arrival {clock pin} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock]} {
+        error "balance: [get_full_name $pin] has no arrival of $clock"
+    }
+    return [dict get $arrivals $clock]
+}
+
+# Offsets of the port registers of a clock from its mean, {pin {corner seconds}}
+proc balance_offsets {clock port_cells} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets [dict create]
+    dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            dict set offsets $pin $corner [expr {$time - [dict get $means $corner]}]
+        }
+    }
+    return $offsets
+}
+
+# Largest distance from the mean over a group's registers at every corner, after a shift {corner seconds}
+proc balance_error {offsets members shift} {
+    set worst 0.0
+    foreach pin $members {
+        dict for {corner offset} [dict get $offsets $pin] {
+            set moved [expr {$offset + ([dict exists $shift $corner] ? [dict get $shift $corner] : 0.0)}]
+            set worst [expr {max($worst, abs($moved))}]
+        }
+    }
+    return $worst
+}
+
+# The branch root of a register clock pin: walk up through buffers and inverters to the first gate,
+# and keep the single-load buffers met just below it, from the top down
+proc balance_branch {clock_pin} {
+    set chain {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list NULL $chain]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match *INV* $master]} {
+            return [list $inst $chain]
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 1 && [string match BUF* $master]} {
+            set chain [linsert $chain 0 $inst]
+        } else {
+            set chain {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Remove named buffers through the resizer, which keeps timing and parasitics in step
+# remove_buffers with an empty or unmatched list strips every buffer, the clock tree too, so the names are
+# checked first.
+proc balance_remove_buffers {names} {
+    if {![llength $names]} {
+        error "balance: no buffer to remove"
+    }
+    set cells {}
+    foreach name $names {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            error "balance: buffer $name not found"
+        }
+        lappend cells $cell
+    }
+    remove_buffers {*}$cells
+}
+
+proc balance_clock {clock port_cells} {
+    global balance_target balance_buffer
+    set block [ord::get_db_block]
+    set offsets [balance_offsets $clock $port_cells]
+    set changed 0
+
+    # Group the registers outside the window by the root of their branch
+    set late [dict create]
+    set early [dict create]
+    dict for {pin corners} $offsets {
+        set high [tcl::mathfunc::max {*}[dict values $corners]]
+        set low [tcl::mathfunc::min {*}[dict values $corners]]
+        if {$high <= $balance_target && $low >= -$balance_target} {
+            continue
+        }
+        lassign [balance_branch $pin] root chain
+        if {$high > $balance_target && [llength $chain]} {
+            dict lappend late [[lindex $chain 0] getName] $pin
+        } elseif {$low < -$balance_target && $root ne "NULL"} {
+            dict lappend early [$root getName] $pin
+        } else {
+            puts [format "balance: %s at %s from the mean, with no chain or gate to move" [get_full_name $pin] \
+                [join [lmap {c t} $corners {format "%s %+.1f ps" $c [expr {$t * 1e12}]}] ", "]]
+        }
+    }
+
+    # Bypass the top of the chain above a late group by as many buffers as bring it nearest the mean
+    dict for {top members} $late {
+        set all_members [dict keys $offsets]
+        lassign [balance_branch [lindex $members 0]] root chain
+        # Every port register below the chain moves with it
+        set below {}
+        foreach pin $all_members {
+            lassign [balance_branch $pin] other_root other_chain
+            if {[llength $other_chain] && [[lindex $other_chain 0] getName] eq $top} {
+                lappend below $pin
+            }
+        }
+        set start [balance_arrival $clock [get_pins [[lindex $chain 0] getName]/A]]
+        set best 0
+        set best_error [balance_error $offsets $below {}]
+        for {set k 1} {$k < [llength $chain]} {incr k} {
+            set end [balance_arrival $clock [get_pins [[lindex $chain [expr {$k - 1}]] getName]/Y]]
+            set shift [dict map {corner time} $end {expr {[dict get $start $corner] - $time}}]
+            set error [balance_error $offsets $below $shift]
+            if {$error < $best_error} {
+                set best $k
+                set best_error $error
+            }
+        }
+        puts [format "balance: %s: %d port registers below a chain of %d at %s, worst %.1f ps; bypass %d buffers for %.1f ps" \
+            $clock [llength $below] [llength $chain] $top [expr {[balance_error $offsets $below {}] * 1e12}] $best \
+            [expr {$best_error * 1e12}]]
+        if {$best == 0} {
+            continue
+        }
+        balance_remove_buffers [lmap inst [lrange $chain 0 [expr {$best - 1}]] {$inst getName}]
+        set changed 1
+    }
+
+    # Add one buffer ahead of the gate of each early group, when that brings the group nearer the mean
+    dict for {gate_name members} $early {
+        set gate [$block findInst $gate_name]
+        set clock_term ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock_term $iterm
+            }
+        }
+        if {$clock_term eq ""} {
+            foreach name {CLK A} {
+                set iterm [$gate findITerm $name]
+                if {$iterm ne "NULL"} {
+                    set clock_term $iterm
+                    break
+                }
+            }
+        }
+        set all_members [dict keys $offsets]
+        set below {}
+        foreach pin $all_members {
+            lassign [balance_branch $pin] other_root other_chain
+            if {$other_root ne "NULL" && [$other_root getName] eq $gate_name} {
+                lappend below $pin
+            }
+        }
+        set before [balance_error $offsets $below {}]
+        set location [$gate getLocation]
+        set index 0
+        while {[$block findInst balance_delay_${index}] ne "NULL"} {
+            incr index
+        }
+        set pin_name "[$gate getName]/[[$clock_term getMTerm] getName]"
+        insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin_name] \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name balance_delay_${index} -net_name balance_net_${index}
+        estimate_parasitics -placement
+        set moved [balance_offsets $clock $port_cells]
+        set after [balance_error $moved $below {}]
+        puts [format "balance: %s: %d port registers below gate %s, worst %.1f ps; one %s ahead of it gives %.1f ps" \
+            $clock [llength $below] $gate_name [expr {$before * 1e12}] $balance_buffer [expr {$after * 1e12}]]
+        if {$after >= $before} {
+            balance_remove_buffers [list balance_delay_${index}]
+            estimate_parasitics -placement
+        } else {
+            set changed 1
+        }
+    }
+    estimate_parasitics -placement
+    if {!$changed} {
+        set changed [balance_registers $clock $port_cells]
+    }
+    return $changed
+}
+
+# Move single registers that stay outside the window once no group moves
+# A late register takes its clock from the net above its leaf buffer; an early one gets a buffer of its
+# own. Each move stays only where it brings the register nearer the mean at every corner.
+proc balance_registers {clock port_cells} {
+    global balance_target balance_register_buffer
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set changed 0
+    dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+            continue
+        }
+        set before 0.0
+        set high -1.0
+        set low 1.0
+        dict for {corner time} $corners {
+            set offset [expr {$time - [dict get $means $corner]}]
+            set before [expr {max($before, abs($offset))}]
+            set high [expr {max($high, $offset)}]
+            set low [expr {min($low, $offset)}]
+        }
+        if {$before <= $balance_target} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        if {$high > $balance_target} {
+            set driver [[$leaf getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                continue
+            }
+            set parent [[$driver findITerm A] getNet]
+            $iterm connect $parent
+            set undo [list $iterm connect $leaf]
+        } else {
+            set index 0
+            while {[$block findInst balance_delay_${index}] ne "NULL"} {
+                incr index
+            }
+            set location [[$iterm getInst] getLocation]
+            insert_buffer -buffer_cell $balance_register_buffer -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+                -buffer_name balance_delay_${index} -net_name balance_net_${index}
+            set undo [list balance_remove_buffers [list balance_delay_${index}]]
+        }
+        estimate_parasitics -placement
+        set after 0.0
+        dict for {corner time} [balance_arrival $clock $pin] {
+            set after [expr {max($after, abs($time - [dict get $means $corner]))}]
+        }
+        puts [format "balance: %s: %s %.1f ps from the mean, %s gives %.1f ps" $clock [get_full_name $pin] \
+            [expr {$before * 1e12}] [expr {$high > $balance_target ? "the net above its leaf" : "a buffer of its own"}] \
+            [expr {$after * 1e12}]]
+        if {$after >= $before} {
+            {*}$undo
+            estimate_parasitics -placement
+        } else {
+            set changed 1
+        }
+    }
+    return $changed
+}
+
+set balance_port_cells [balance_port_cells]
+foreach clock {clk pclk} {
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        if {![balance_clock $clock $balance_port_cells]} {
+            break
+        }
+    }
+}
