@@ -337,6 +337,17 @@ afterwards. This keeps them on the register tree rather than on a macro tree of 
 constraints are read again once the tree exists, so that port budgets count from the mean arrival at
 the registers, and timing is repaired against them.
 
+Before that repair, a balance step brings every port register to within 20 ps of the mean arrival
+at SS and FF, which leaves 10 ps of the 30 ps that the timing budget allows for routing. The builder
+leaves two groups outside: the page-in registers behind the ingest port gate arrive early, and the
+free-running island, which the builder hangs below a chain of delay buffers to match the gated
+branches, arrives late. Each group moves as a whole at the root of its branch. A late group loses
+buffers from the top of the chain above it, as many as bring it nearest the mean at both corners. An
+early group gets a ``BUFx4`` ahead of the clock pin of its gate, kept only where it helps. Registers
+still outside afterwards move one by one: a late one takes its clock from the net above its leaf
+buffer, an early one gets a ``BUFx2`` of its own. The step times each move at both corners and takes
+back any that does not bring the register nearer the mean.
+
 Floorplan
 ---------
 

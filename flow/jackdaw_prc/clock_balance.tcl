@@ -99,6 +99,19 @@ proc balance_branch {clock_pin} {
     }
 }
 
+# Fresh names for an inserted buffer and its net
+# insert_buffer crashes while making up a name of its own here, so every buffer gets one.
+set balance_count 0
+proc balance_names {} {
+    set block [ord::get_db_block]
+    while {[$block findInst balance_buffer_$::balance_count] ne "NULL" || [$block findNet balance_net_$::balance_count] ne "NULL"} {
+        incr ::balance_count
+    }
+    set names [list -buffer_name balance_buffer_$::balance_count -net_name balance_net_$::balance_count]
+    incr ::balance_count
+    return $names
+}
+
 # Remove named buffers through the resizer, which keeps timing and parasitics in step
 # remove_buffers with an empty or unmatched list strips every buffer, the clock tree too, so the names are
 # checked first.
@@ -205,21 +218,18 @@ proc balance_clock {clock port_cells} {
         }
         set before [balance_error $offsets $below {}]
         set location [$gate getLocation]
-        set index 0
-        while {[$block findInst balance_delay_${index}] ne "NULL"} {
-            incr index
-        }
         set pin_name "[$gate getName]/[[$clock_term getMTerm] getName]"
         insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin_name] \
             -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-            -buffer_name balance_delay_${index} -net_name balance_net_${index}
+            {*}[balance_names]
+        set buffer [[[$clock_term getNet] getFirstOutput] getInst]
         estimate_parasitics -placement
         set moved [balance_offsets $clock $port_cells]
         set after [balance_error $moved $below {}]
         puts [format "balance: %s: %d port registers below gate %s, worst %.1f ps; one %s ahead of it gives %.1f ps" \
             $clock [llength $below] $gate_name [expr {$before * 1e12}] $balance_buffer [expr {$after * 1e12}]]
         if {$after >= $before} {
-            balance_remove_buffers [list balance_delay_${index}]
+            balance_remove_buffers [list [$buffer getName]]
             estimate_parasitics -placement
         } else {
             set changed 1
@@ -234,65 +244,95 @@ proc balance_clock {clock port_cells} {
 
 # Move single registers that stay outside the window once no group moves
 # A late register takes its clock from the net above its leaf buffer; an early one gets a buffer of its
-# own. Each move stays only where it brings the register nearer the mean at every corner.
+# own. The moves of a round are made together and timed together at both corners, and each one that
+# does not bring its register nearer the mean is taken back.
 proc balance_registers {clock port_cells} {
     global balance_target balance_register_buffer
-    set block [ord::get_db_block]
     lassign [::clock_arrival::measure $clock] name pins means
-    set changed 0
+    set late {}
+    set early {}
     dict for {pin corners} $pins {
         if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
             continue
         }
         set before 0.0
         set high -1.0
-        set low 1.0
         dict for {corner time} $corners {
             set offset [expr {$time - [dict get $means $corner]}]
             set before [expr {max($before, abs($offset))}]
             set high [expr {max($high, $offset)}]
-            set low [expr {min($low, $offset)}]
         }
         if {$before <= $balance_target} {
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set leaf [$iterm getNet]
         if {$high > $balance_target} {
-            set driver [[$leaf getFirstOutput] getInst]
-            if {![string match BUF* [[$driver getMaster] getName]]} {
-                continue
-            }
-            set parent [[$driver findITerm A] getNet]
-            $iterm connect $parent
-            set undo [list $iterm connect $leaf]
+            lappend late [list $pin $before]
         } else {
-            set index 0
-            while {[$block findInst balance_delay_${index}] ne "NULL"} {
-                incr index
-            }
-            set location [[$iterm getInst] getLocation]
-            insert_buffer -buffer_cell $balance_register_buffer -load_pins [list $pin] \
-                -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-                -buffer_name balance_delay_${index} -net_name balance_net_${index}
-            set undo [list balance_remove_buffers [list balance_delay_${index}]]
-        }
-        estimate_parasitics -placement
-        set after 0.0
-        dict for {corner time} [balance_arrival $clock $pin] {
-            set after [expr {max($after, abs($time - [dict get $means $corner]))}]
-        }
-        puts [format "balance: %s: %s %.1f ps from the mean, %s gives %.1f ps" $clock [get_full_name $pin] \
-            [expr {$before * 1e12}] [expr {$high > $balance_target ? "the net above its leaf" : "a buffer of its own"}] \
-            [expr {$after * 1e12}]]
-        if {$after >= $before} {
-            {*}$undo
-            estimate_parasitics -placement
-        } else {
-            set changed 1
+            lappend early [list $pin $before]
         }
     }
-    return $changed
+
+    # Reconnect the late ones first and estimate, since insert_buffer expects parasitics in step with odb
+    set moves {}
+    foreach entry $late {
+        lassign $entry pin before
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        set driver [[$leaf getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        $iterm connect [[$driver findITerm A] getNet]
+        lappend moves [list $pin $before "the net above its leaf" [list $iterm connect $leaf]]
+    }
+    if {[llength $moves]} {
+        estimate_parasitics -placement
+    }
+    foreach entry $early {
+        lassign $entry pin before
+        set iterm [sta::sta_to_db_pin $pin]
+        set location [[$iterm getInst] getLocation]
+        insert_buffer -buffer_cell $balance_register_buffer -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            {*}[balance_names]
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        lappend moves [list $pin $before "a buffer of its own" [list balance_remove_buffers [list [$buffer getName]]]]
+    }
+    if {![llength $moves]} {
+        return 0
+    }
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set kept 0
+    set undo_connects {}
+    set undo_buffers {}
+    foreach move $moves {
+        lassign $move pin before what undo
+        set after 0.0
+        dict for {corner time} [dict get $pins $pin] {
+            set after [expr {max($after, abs($time - [dict get $means $corner]))}]
+        }
+        puts [format "balance: %s: %s %.1f ps from the mean, %s gives %.1f ps%s" $clock [get_full_name $pin] \
+            [expr {$before * 1e12}] $what [expr {$after * 1e12}] [expr {$after < $before ? "" : ", taken back"}]]
+        if {$after < $before} {
+            incr kept
+        } elseif {[lindex $undo 0] eq "balance_remove_buffers"} {
+            lappend undo_buffers {*}[lindex $undo 1]
+        } else {
+            lappend undo_connects $undo
+        }
+    }
+    # Take back buffers through the resizer before the reconnections, then estimate again
+    if {[llength $undo_buffers]} {
+        balance_remove_buffers $undo_buffers
+    }
+    foreach undo $undo_connects {
+        {*}$undo
+    }
+    if {[llength $undo_buffers] || [llength $undo_connects]} {
+        estimate_parasitics -placement
+    }
+    return [expr {$kept > 0}]
 }
 
 set balance_port_cells [balance_port_cells]
