@@ -69,13 +69,22 @@ models and is an estimate until the sign-off extraction.
      - 69,482 placed, 15,664 um2 after global route
    * - r06
      - 58a9155, gate-by-gate scan order, trunk rule of double spacing (flow of 044f2fb)
-     - detailed route, first pass only
+     - detailed route, stopped in its 17th pass with 6 markers left
      - +2.4 (global route)
      - 0
      - +15.0 (global route)
      - 0
-     - 30,917 router markers after one pass
+     - 6 router markers (M4 spacing at SRAM pins)
      - 69,500 placed, 15,606 um2 after the second tree
+   * - r07
+     - 58a9155, cell padding, hold margin 5 ps, port-register balance (flow of 194c308)
+     - DR_STAGE
+     - +0.1 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - DR_MARKERS
+     - 69,729 placed, 15,040 um2 after global route
 
 r01: first placements at D = 24
 -------------------------------
@@ -333,3 +342,73 @@ keep-out and recheck markers on M2, which point at pin access.
    grt: clk slow: mean 552.1 ps, 619 port registers, worst -47.0 ps at u_ingest.beat_data_q[109]$_DFF_P_/CLK
    grt: clk fast: mean 312.5 ps, 619 port registers, worst +39.5 ps at u_core_reset.port_q$_DFF_P_/CLK
    grt: wns 2.4 ps, tns 0.0 ps
+
+The detailed route of this database was run again from its start in the next session, on eight
+threads, and was let run on. The second and third passes, which reroute every region, took 44 and
+35 minutes, and the passes after them only the regions with markers:
+
+.. code-block:: text
+
+   pass     1       2      3      4     5     6   7 to 17
+   markers  30917   5175   4504   226   28    6   6
+
+So r05 was stopped too early, not on a route that could not converge. The 22 markers of the fifth
+pass were M6 spacing at the west pins (``in_data``), which the sixth pass cleared. The six that
+stayed are M4 spacing at the lowest read-data pin (``rd_out[0]``, 0.048 um above the macro's lower
+edge) of each page-buffer SRAM that stands on another one, against the M4 obstruction of the macro
+below, which covers it to its upper edge:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_page_buffer.u_half\[0\].u_ram\[1\].u_macro net:u_page_buffer.u_half\[0\].u_ram\[2\].rd_out\[0\]
+     bbox = (18.8560, 65.9040) - (18.8800, 65.9520) on Layer M4
+
+The router cannot clear them, since the pin and the obstruction stand where the floorplan puts
+them: the SRAMs of a column abut. A gap of a row or more between the stacked SRAMs of each column
+is the fix, and it needs a new floorplan and a full run. The run was stopped in its 17th pass to
+free the machine for r07, so it wrote no routed database.
+
+r07: padding, a smaller hold margin and the port-register balance
+-----------------------------------------------------------------
+
+This run takes the frozen netlist through the flow with three changes, each from r06's figures:
+
+- One free site on each side of every cell, in global placement and in every legalization, for the
+  M2 end-of-line and recheck markers where the pins of abutting cells compete for access.
+- A hold margin of 5 ps in place of 15 ps. The constraints already carry the specification's 10 ps
+  hold uncertainty, so the margin only covers the step from estimated to extracted parasitics. At
+  placement with ideal clocks, 3,599 of the 12,693 scan inputs had 10 to 15 ps of hold slack and
+  6,361 had 15 to 20 ps, so the old margin put most scan links under repair.
+- A balance step after the tree that brings the port registers to within 20 ps of the mean arrival
+  (see the clock tree section of the specification).
+
+Placement met setup with 24.0 ps to spare (r06: 47.2 ps), at 55% by the placer's count, and its
+global route had no overflow (M2 50.0%). The tree left the free-running island up to 85 ps late; the
+balance step took three buffers off the top of its delay chain (two, then one), which moved the
+island early at SS (down to -40 ps) while it stayed near the mean at FF, since the chain's buffers
+slow down more from FF to SS than the rest of the tree. Single-register moves then followed: 65 kept
+(a buffer of its own on early ones, the net above the leaf for late ones) and 6 taken back. The
+resizer's removal message counts cumulatively, so "Removed 3 buffers" after the second bypass means
+one more. After hold repair and legalization the port registers stood at:
+
+.. code-block:: text
+
+   cts: clk slow: mean 553.0 ps, 619 port registers, worst -20.3 ps at u_core_reset.port_q$_DFF_P_/CLK
+   cts: clk fast: mean 308.7 ps, 619 port registers, worst +24.0 ps at u_ingest.watch_page_q[5]$_DFF_P_/CLK
+
+Hold repair after the tree found 1,845 endpoints and inserted 1,819 hold buffers (r06: 8,857 and
+7,876), and setup after repair was +1.7 ps. Global routing had no overflow (M2 51.1%, M3 39.3%); the
+repair on its parasitics inserted 167 more hold buffers and left setup at +0.1 ps, on a crossing
+path that the constraints bound with a maximum delay, and hold at +5.0 ps:
+
+.. code-block:: text
+
+   grt: clk slow: mean 572.9 ps, 619 port registers, worst -28.9 ps at u_ingest.watch_page_q[15]$_DFF_P_/CLK
+   grt: clk fast: mean 320.5 ps, 619 port registers, worst +20.2 ps at u_core_reset.port_q$_DFF_P_/CLK
+   grt: wns 0.1 ps, tns 0.0 ps
+   M2  571982  292519  51.14%  0 / 0 / 0
+   Total  3591193  900407  25.07%  0 / 0 / 0
+
+The port registers moved by up to 9 ps between the tree and global routing, against the 10 ps left
+for it, so the 20 ps target of the balance step is not much room.

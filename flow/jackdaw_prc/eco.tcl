@@ -8,8 +8,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Time on extracted parasitics
+# extract_parasitics keeps its result to itself, so the timer reads it back from a SPEF, once for each corner.
+# Without that, r07's ECO timed the routed database with no wire at all (+175 ps where sign-off found
+# -241 ps) and kept every swap.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $out_dir/eco.spef
+}
 report_timing_summary eco_start
 
 # Collect the tree's buffers, gates and dummy loads, which keep their flavour so that the tree stays as built
@@ -75,6 +82,30 @@ for {set round 1} {$round <= 12} {incr round} {
         break
     }
 }
+
+# Take back the swaps that drive a pin beyond the slew margin (ps); the Liberty limit is 320 ps
+set slew_margin 300
+set restored 0
+foreach name [dict keys $swapped] {
+    lassign [dict get $swapped $name] inst master
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set worst [expr {max($worst, [get_property $pin $property])}]
+            }
+        }
+    }
+    if {$worst > $slew_margin} {
+        $inst swapMaster $master
+        dict unset swapped $name
+        incr restored
+    }
+}
+puts "eco: $restored swaps taken back for slew"
 puts "eco: [dict size $swapped] cells stay RVT"
 report_timing_summary eco_swapped
 
