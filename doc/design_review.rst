@@ -117,9 +117,12 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Every port register sits on the root-gated clock or on a branch balanced to it, within
        30 ps of the mean at every corner.
      - Clock-tree run (port-register arrivals against the mean at SS and FF)
-     - Open. After the tree and global routing the worst port register is +44 ps from the mean at
-       SS and +46 ps at FF (r05, flow report on estimated parasitics), over the 30 ps allowed. The
-       sign-off clocks check has not run on extracted parasitics yet.
+     - Met for the window, open for slew. A balance step after the tree moves the late and early
+       groups at the roots of their branches and then single registers. On r07's final database the
+       sign-off clocks check finds every port register within 29.4 ps of the mean at every corner,
+       but the register that the step moved onto the trunk net, ``u_core_reset.port_q``, has a
+       121.6 ps clock slew at typical against 60 ps, and three port registers that it delayed miss
+       hold from their inputs by up to 3.1 ps at FF (signoff/pending).
    * - 12
      - Serious
      - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a

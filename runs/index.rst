@@ -78,12 +78,12 @@ models and is an estimate until the sign-off extraction.
      - 69,500 placed, 15,606 um2 after the second tree
    * - r07
      - 58a9155, cell padding, hold margin 5 ps, port-register balance (flow of 194c308)
-     - DR_STAGE
+     - final, whole sign-off
      - +0.1 (global route)
      - 0
      - +5.0 (global route)
      - 0
-     - DR_MARKERS
+     - 6 router markers (M4 spacing at SRAM pins)
      - 69,729 placed, 15,040 um2 after global route
 
 r01: first placements at D = 24
@@ -412,3 +412,77 @@ path that the constraints bound with a maximum delay, and hold at +5.0 ps:
 
 The port registers moved by up to 9 ps between the tree and global routing, against the 10 ps left
 for it, so the 20 ps target of the balance step is not much room.
+
+Detailed routing ran on twelve threads and stopped after its twentieth pass, 1 hour 35 minutes in all
+(its first pass 23 minutes, against 38 on eight threads in r06):
+
+.. code-block:: text
+
+   pass     1       2      3      4     5    6 to 20
+   markers  29133   5100   3837   183   16   6
+
+The first pass had 10,473 M2 end-of-line keep-out markers against r06's 10,662, with a quarter of the
+hold buffers and the free sites beside each cell, so neither the padding nor the hold buffers
+decided those markers, and the gain of the padding is not established; the later passes cleared them
+as in r06. The six markers left are the six of r06, at the lowest read-data pin of each stacked
+page-buffer SRAM. The antenna check found no violation. Setup on global-route estimates of the
+routed database was -0.2 ps.
+
+The ECO stage then swapped 19,156 cells to RVT and took none back, timed on +175 ps. That figure
+came from a timer with no wires: ``extract_parasitics`` keeps its result to itself until it is
+written as SPEF and read back, which the stage did not do. The first sign-off of the final database
+found the result:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.24077 ns (at least 0), u_ingest.drop_aborted$_SDFF_PP0_/QN to u_sequencer.pages_aborted[31]$_SDFF_PP0_/D; 1727 of 26222 endpoints miss
+        fail hold/func/FF: -0.002005 ns (at least 0), in_page[11] to u_ingest.watch_page_q[11]$_DFF_P_/D; 2 of 26222 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 111 pins over; worst u_encode_lane[0].word_q[25]$_DFF_P_/SI 0.4041 ns (at most 0.32)
+   OPEN  lvs          6 of 7 items passed
+        fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 4.365 um, ...
+
+The ECO stage now reads the extraction back for each corner and also takes back every swap that
+drives a pin beyond 300 ps of slew. The same run showed parasitics, corners, grid and power passing,
+so their pending rows go. The 14 shapes missing from the GDS are short wire ends such as
+``NEW M2 ( 60849 4365 ) ( 60990 * ) ( 60993 * 0 )`` in the DEF, a 3 nm stub with no end extension at
+the end of a routed wire; whether the streamer drops them or the check reads them differently was not
+found in this session.
+
+With the ECO reading its extraction back (setup +30.9 ps before the swaps, +11.0 ps after; 16,198
+cells stay RVT, 2,943 swaps taken back for setup and 15 for slew), the final stage and the whole
+sign-off ran again (``signoff run signoff/jackdaw_prc.toml --record``, both modes):
+
+.. code-block:: text
+
+   OPEN  slack        34 of 36 items passed
+        fail hold/func/FF: -0.003123 ns (at least 0), in_valid to u_ingest.offered$_DFF_P_/D; 3 of 26222 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 121.59 ps (at most 60), u_core_reset.port_q$_DFF_P_/CLK; 38 of 12693 pins over
+   OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 58 pins over; worst u_encode_lane[0].word_q[25]$_DFF_P_/SI 0.3294 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 4.7586 % (at most 2), 30 mV at u_page_buffer.u_half[1].u_ram[1].u_macro (47.24, 55.104)
+        fail drop/VSS: 6.279 % (at most 2), 39.6 mV at u_count_bank[2].u_ram.u_macro (104.136, 48.96)
+   OPEN  routing      5 of 20 items passed
+        fail rules/Min_Area/M2: 23084 ...
+        fail rules/Corner_Spacing/M3: 6268 ...
+        fail rules/Metal_Spacing/M4: 6 ... (the six router markers at the stacked SRAMs)
+   OPEN  drc          2 of 9 items passed
+        fail rule/V1.M2.EN.2: 13616 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+        note: the deck ran on 59 of the die's 294 windows; --seed draws others
+   SIGNOFF FAIL jackdaw_prc (not signed off): 14 passed; failed: grid, power, corners, parasitics, sdc, constrained, exceptions, record; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+The failed items were pending rows under which nothing failed any more; they are removed, and the
+run wrote ``runs/signoff.csv``. Setup is +11.0 ps at SS, equal to the ECO's own figure on the read-back
+extraction, and the port registers' worst distance from the mean is 29.4 ps. The hold misses are
+input paths into island port registers that the balance step clocked later with a buffer of their
+own, and the clock slew is at the register that it moved onto the trunk net. The drop is at the
+SRAMs, which reach the grid only through the M5 straps. The rule failures of the routing and drc
+checks are not reported by the router, and their cause was not found in this session. The own checks
+on the final database: scan shift passes on every chain, the SLVT share is 1.03%, and the idle ratio
+is 6.82% (1.31 of 19.20 mW at SS, macros 1.60 and 33.3 mW beside it, estimates).
+
+.. image:: ../doc/images/jackdaw_prc_final.png
+   :width: 600

@@ -7,33 +7,34 @@ classes, and streams the encoded page to the write-path compressor. A host write
 aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 at 900 MHz with 12 SRAM macros, and
 the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a narrower outline.
 
-![Base outline after global routing](doc/images/jackdaw_prc_grt.png)
+![Base outline, final database of run r07](doc/images/jackdaw_prc_final.png)
 
-The picture is the base outline of run r05 after the clock tree and global routing (see
-`runs/index.rst`): the page buffer's two SRAM columns on the west, the count banks in the centre,
-page-in pins west, page-out pins east, APB, clocks and scan south.
+The picture is the final database of the base outline from run r07 (see `runs/index.rst`): the page
+buffer's two SRAM columns on the west, the count banks in the centre, page-in pins west, page-out
+pins east, APB, clocks and scan south, and the M8 and M9 power straps over all.
 
 ## Targets and results
 
-Figures come from the run named beside them. Timing rests on the SRAMs' typical-only models with
-the 10% derate and on the flow's estimated parasitics, so every timing figure here is an estimate
-until sign-off extracts a routed layout.
+Figures come from the run named beside them. Sign-off figures are from `signoff run` on r07's final
+database with its own extraction; every timing and power figure rests on the SRAMs' typical-only
+models with the 10% derate, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns) | setup +1.0 ps, hold +15.0 ps after the tree and global routing, SS and FF | r05 (flow report) |
-| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on the laid-out netlist | bench, r05 sign-off gatesim |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +11.0 ps at SS; hold -3.1 ps at FF on 3 input paths, +22.9 ps at SS | r07 sign-off |
+| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r07 sign-off bench, gatesim |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count) | r01 |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 81,064 after global routing | r05 sign-off |
-| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um | r05 |
-| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the global-route netlist | r05 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | +44 ps at SS, +46 ps at FF | r05 (flow report) |
-| SLVT share | at most 28% of cells | 3.6% after placement | r05 |
-| Global-route overflow | none | 0 (M2 45.3%, M3 36.0%) | r05 |
-| Detailed routing, DRC, LVS | clean | not finished: 7,752 router markers after the third pass | r05 |
-| Setup and hold at SS and FF with extracted parasitics | no negative slack | not run (no routed layout) | |
-| Static IR drop | 2% per rail | not run | |
-| Idle power | at most 15% of full-load standard-cell power | 6.24% (1.11 of 17.84 mW) after the tree, global routing and a trial of the leakage ECO; macros 1.60 and 33.3 mW beside it (estimates) | r05 global-route database |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 74,931 placed at the end | r07 sign-off |
+| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.8% at the end | r07 |
+| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r07 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 29.4 ps at worst | r07 sign-off |
+| Clock-pin slew | at most 60 ps at typical | 121.6 ps at one register moved by the balance step, 38 pins over | r07 sign-off |
+| SLVT share | at most 28% of cells | 1.03% of the final cells | r07 |
+| Global-route overflow | none | 0 (M2 51.1%, M3 39.3%) | r07 |
+| Detailed routing, DRC, LVS | clean | router: 6 markers left at stacked SRAM pins; sign-off's rule check, DRC deck and GDS comparison fail (see `signoff/pending`) | r07 |
+| Static IR drop | 2% per rail | 4.76% VDD, 6.28% VSS, at SRAMs (estimate) | r07 sign-off |
+| Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r07 sign-off |
+| Idle power | at most 15% of full-load standard-cell power | 6.82% (1.31 of 19.20 mW at SS, with the SPEF of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r07 final database |
 | Narrow revision at 55% | same targets | not run | |
 
 ## Status
@@ -42,16 +43,19 @@ The RTL is frozen at commit 58a9155 (`rtl/` unchanged since). From then on an RT
 reason from a report, a review or a failing test. The bench covers 99.3% of the RTL's lines and
 98.7% of its branches, and coverage runs in CI.
 
-The design is not signed off. The whole sign-off has run on the global-route database of r05 and
-passed the function and logic checks, placement and macros. Detailed routing did not finish, so the
-layout, timing and power checks stand open in `signoff/pending` with their figures and causes. The
-idle ratio meets its limit on the global-route database but has not been measured on a final one.
+The design is not signed off. `make` builds every stage to the GDS and the hand-off views, and the
+whole sign-off has run on r07's final database in both modes: 14 checks pass (design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, goals,
+faults), and routing, drc, lvs, slack, clocks, electrical and ir stand open in `signoff/pending` with
+their figures and causes. Setup meets at SS and the port registers meet their 30 ps window; hold
+misses by 3.1 ps on three input paths, the static drop at the SRAMs is three times its limit, and
+the layout's rule checks fail in ways that the router does not report. The next floorplan needs a
+gap between the stacked page-buffer SRAMs and a stronger grid at the macros.
 
-Every stage from synthesis to the GDS, the leakage ECO and the hand-off views are scripted. On
-databases short of a routed one, the ECO and the final stage were tried on the global-route database
-(the GDS streams with its vias) and the views on the placed database. Detailed routing is the open
-step: it needs about 50 minutes a pass on eight threads at this size, and r05 still had 7,752
-markers after three passes.
+`flow/lib/route.tcl` stops detailed routing after twenty passes; r07 reached its last six markers
+at the fifth. The stages took about 2 hours 35 minutes in r07 from synthesis to the final database on this
+machine (synthesis to placement 22 minutes, clock tree 22, global routing 7, detailed routing 95 on twelve
+threads, ECO and final stage 7).
 
 ## Tools
 
