@@ -100,6 +100,30 @@ if {[dict exists $page_rams 0,0] && [dict exists $page_rams 1,0]} {
     verdict macros/columns [expr {[$outer xMax] < [$inner xMin]}] "half 0 stands west of half 1"
 }
 
+# Check that stacked macros stand apart, so that the lowest pin of each has M4 spacing and access
+set gap_dbu [expr {round($stacked_macro_gap * $dbu)}]
+set closest {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    foreach other $macros {
+        set below [$other getBBox]
+        if {$other eq $macro || [$below xMax] <= [$box xMin] || [$below xMin] >= [$box xMax] || [$below yMax] > [$box yMin]} {
+            continue
+        }
+        set gap [expr {[$box yMin] - [$below yMax]}]
+        if {$closest eq "" || $gap < [lindex $closest 0]} {
+            set closest [list $gap [$macro getName] [$other getName]]
+        }
+    }
+}
+if {$closest eq ""} {
+    verdict macros/stack_gap 0 "no stacked macros found"
+} else {
+    lassign $closest gap upper lower
+    verdict macros/stack_gap [expr {$gap >= $gap_dbu}] \
+        [format "closest stacked macros %.3f um apart (at least %.2f): %s over %s" [um $gap] $stacked_macro_gap $upper $lower]
+}
+
 # Check keep-outs: no cell inside a macro's halo, and room where pins face
 set halo_x [expr {round([lindex $row_halo 0] * $dbu)}]
 set halo_y [expr {round([lindex $row_halo 1] * $dbu)}]

@@ -66,14 +66,15 @@ if {[dict size $count_rams] != 4} {
 set ram_master [[dict get $page_rams 0 0] getMaster]
 set ram_width [microns [$ram_master getWidth]]
 set ram_height [microns [$ram_master getHeight]]
-set page_buffer_bottom [snap [expr {$core_y + ($core_height - 4 * $ram_height) / 2}] 0.54]
+set ram_pitch [expr {$ram_height + $stacked_macro_gap}]
+set page_buffer_bottom [snap [expr {$core_y + ($core_height - 4 * $ram_height - 3 * $stacked_macro_gap) / 2}] 0.54]
 set outer_x $core_x
 set inner_x [expr {$outer_x + $ram_width + $page_buffer_channel}]
 foreach {half column_x orientation} [list 0 $outer_x MY 1 $inner_x R0] {
     foreach slice {0 1 2 3} {
         set inst [dict get $page_rams $half $slice]
         place_macro -macro_name [$inst getName] -orientation $orientation \
-            -location [list $column_x [expr {$page_buffer_bottom + $slice * $ram_height}]]
+            -location [list $column_x [expr {$page_buffer_bottom + $slice * $ram_pitch}]]
     }
 }
 
@@ -81,12 +82,12 @@ foreach {half column_x orientation} [list 0 $outer_x MY 1 $inner_x R0] {
 set bank_master [[dict get $count_rams 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set bank_bottom [snap [expr {$core_y + ($core_height - 2 * $bank_height) / 2}] 0.54]
+set bank_bottom [snap [expr {$core_y + ($core_height - 2 * $bank_height - $stacked_macro_gap) / 2}] 0.54]
 set bank_west_x [snap [expr {$inner_x + $ram_width + $classifier_width}] 0.054]
 set bank_east_x [expr {$bank_west_x + $bank_width + $count_bank_channel}]
 foreach {bank column_x orientation row} [list 0 $bank_west_x MY 0 1 $bank_west_x MY 1 2 $bank_east_x R0 0 3 $bank_east_x R0 1] {
     place_macro -macro_name [[dict get $count_rams $bank] getName] -orientation $orientation \
-        -location [list $column_x [expr {$bank_bottom + $row * $bank_height}]]
+        -location [list $column_x [expr {$bank_bottom + $row * ($bank_height + $stacked_macro_gap)}]]
 }
 foreach inst [concat [dict values [dict get $page_rams 0]] [dict values [dict get $page_rams 1]] [dict values $count_rams]] {
     $inst setPlacementStatus FIRM

@@ -72,6 +72,9 @@ set row_halo {1.08 0.54}
 set page_buffer_channel 20.0
 set classifier_width 24.0
 set count_bank_channel 12.0
+# Stacked SRAMs stand four rows apart: abutting, the lowest read-data pin of each (0.048 um above its
+# edge on M4) broke M4 spacing to the macro below in r07's detailed routing, six markers that no pass removed.
+set stacked_macro_gap 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
