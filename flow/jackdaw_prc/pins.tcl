@@ -26,7 +26,8 @@ proc place_edge_pins {names edge layer from to} {
     set count [llength $names]
     set step [expr {($to - $from) / $count}]
     set depth 0.4
-    set thickness 0.064
+    # An M6 shape must not be an even multiple of its 32 nm minimum width across (M6.W.3), so its pins take the minimum.
+    set thickness [expr {$layer eq "M6" ? 0.032 : 0.064}]
     set index 0
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $step}]
