@@ -367,8 +367,8 @@ and M9 carry only power.
      - Contents
    * - West, x up to about 60 um
      - Page buffer as two facing columns of four SRAMs. Half 0 is the outer column (MY, pins east),
-       half 1 the inner column (R0, pins west). The four SRAMs of a column abut or stand a few rows
-       apart, 4 x 21.6 = 86.4 um tall, which leaves about 12 um above and below in the 110 um core.
+       half 1 the inner column (R0, pins west). The four SRAMs of a column stand four rows (1.08 um)
+       apart, 4 x 21.6 + 3 x 1.08 = 89.6 um tall, which leaves about 12 um above and below in the 110 um core.
        A column with 10 um between its macros would need 116.4 um and not fit. The channel between
        the columns, about 20 um wide, holds the page-in port registers, the write-data fan-out, the
        addresses and the read registers. Two columns and the channel take 16.72 + 20 + 16.72 =
@@ -427,10 +427,44 @@ and the APB inputs. The APB slave answers with zero wait states, so its address 
 enables sit between the pins and the registers. The 5 ns input budget leaves about 5 ns of the
 ``pclk`` cycle for that logic.
 
-The power grid runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps fed from block pins on
-M9. M6 and M8 both run horizontally, so narrow M7 straps (0.544 um, under each M9 strap) join them.
-Note that these are the only supply wires on M7, which otherwise carries signals. Each SRAM is counted at 3 mW in the static drop, which must stay within 2% of the supply on each
-rail. The controller's own grid takes its share of the drop, so the 2% applies to the block alone.
+The power grid runs M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps fed from block pins
+on M9. M6 and M8 both run horizontally, so M7 straps (0.544 um, under each M9 strap) join them. Note
+that M7 otherwise carries signals. The static drop must stay within 2% of the supply on each rail,
+and the block takes the whole 2%, since it is flat. The grid aims at 1.5% so that the standard cells
+keep a margin.
+
+The SRAMs decide the grid. Sign-off counts each at its Liberty power plus 3 mW, which gave 4.9 mW
+for a page-buffer SRAM and 7.3 mW for a count-bank SRAM in run r07 (estimates, since the SRAM models
+are typical only). At 0.63 V that is 7.8 mA and 11.7 mA, drawn through M4 pins 0.096 um wide that
+cross each macro every 0.768 um. With the core straps alone, such a current reached M9 through
+three or four M5 straps of 0.12 um and an M8 and M9 mesh at 21.6 um, and r07 dropped 4.76% on VDD
+and 6.28% on VSS.
+
+Each SRAM therefore gets a grid of its own: M5 straps of 0.312 um every 2.16 um per rail, joined to
+every pin row below, and M6 and M7 straps every 5.4 um per rail. The M6 pitch is the densest that
+leaves the page-in bus most of the M6 tracks over the columns. The M7 to M9 straps of the core stand
+at 10.8 um. The table gives the drop with only the SRAMs drawing current, from analyze_power_grid
+with sign-off's layer resistances on the grid-stage database of run r08 (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - Core straps only (r07's grid)
+     - 4.51%
+     - 5.93%
+   * - SRAM grid, M7 to M9 at 21.6 um
+     - 3.19%
+     - 3.12%
+   * - SRAM grid, M7 to M9 at 10.8 um (used)
+     - 1.17%
+     - 0.76%
+
+With the SRAM grid and the top straps at 21.6 um, setting the resistance of one group of layers to
+nearly zero showed where the VSS drop lay: M8 and M9 with their vias 1.7 points, M7 1.1, and M4, M5
+and M6 about 0.4 each. The standard cells added 0.17 points in r07.
 
 Narrow revision
 ~~~~~~~~~~~~~~~

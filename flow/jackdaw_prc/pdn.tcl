@@ -34,6 +34,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the SRAM supply pins on M4 from the M5 straps that cross them
+# Strap each SRAM on M5 to M7 at a finer pitch than the core
+# Each SRAM draws 8 to 12 mA at SS from M4 pins only. Over the page-buffer columns the M6 straps stay at
+# 5.4 um, because the page-in bus crosses there on M6.
 define_pdn_grid -name macros -macro -cells $macro_names -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing [expr {$macro_m5_pitch / 2 - $macro_m5_width}] \
+    -pitch $macro_m5_pitch -offset 0.4
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing [expr {$macro_upper_pitch / 2 - 0.288}] \
+    -pitch $macro_upper_pitch -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing [expr {$macro_upper_pitch / 2 - 0.544}] \
+    -pitch $macro_upper_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}

@@ -91,8 +91,13 @@ set pin_corner_margin 4.0
 set rail_pitch 0.54
 set lower_strap_pitch 5.4
 set upper_strap_pitch 10.8
-set top_strap_pitch 21.6
+# The M7 to M9 straps stand at 10.8 um, half the first plan's pitch: at 21.6 um they carried two thirds
+# of the SRAMs' drop.
+set top_strap_pitch 10.8
 set top_strap_width 1.6
+set macro_m5_width 0.312
+set macro_m5_pitch 2.16
+set macro_upper_pitch 5.4
 
 # Placement
 # One free site beside each cell on both sides: r06's first detailed-routing pass left 10,662 end-of-line
