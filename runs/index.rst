@@ -486,3 +486,51 @@ is 6.82% (1.31 of 19.20 mW at SS, macros 1.60 and 33.3 mW beside it, estimates).
 
 .. image:: ../doc/images/jackdaw_prc_final.png
    :width: 600
+
+r07b: where the rule failures of the final database come from
+-------------------------------------------------------------
+
+The routing, drc and lvs checks ran on two more databases of run r07 with the flow of 70d111e: the
+routed database itself (``-D stage=route``), and the routed database filled and streamed exactly as
+the final stage does but without the ECO stage (``routefill``, a scratch stage of this record only).
+
+.. code-block:: text
+
+   route      OPEN  routing  5 of 6 items passed
+                    fail rules/Metal_Spacing/M4: 6 ... u_page_buffer.u_half[0].u_ram[1].rd_out[0] at 18.868 44.328 um ...
+   routefill  OPEN  routing  5 of 6 items passed  (the same six markers)
+              OPEN  drc      3 of 4 items passed
+                    fail rule/M6.W.3: 26 ... at (0.40, 6.35) ...; stock blocks have none
+              PASS  lvs      gds/wires and every other item
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - final (r07)
+     - routefill
+   * - Min_Area, M2 to M5
+     - 26,454
+     - 0
+   * - Corner_Spacing, M2 to M5
+     - 8,203
+     - 0
+   * - V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M2.S.2
+     - 15,281
+     - 0
+   * - M6.W.3
+     - 26
+     - 26
+   * - GDS wires missing
+     - 14
+     - 0
+
+Everything but the SRAM markers and M6.W.3 therefore comes from the ECO stage, which ran
+``extract_parasitics`` and then wrote its database. The extraction drops the router's patches (the
+short metal pieces that the router adds for minimum area and via enclosure), so the ECO database and
+everything after it lost them. The 14 short M2 wire ends missing from the GDS were such patches too.
+Filling with decaps after routing and streaming break nothing. The fix is to extract only in a session
+that never writes a database.
+
+M6.W.3 lies at the west pins: a 64 nm pin is an even multiple of the 32 nm minimum width. The pins
+on M6 now take 32 nm. M4 and M5 pins of 64 nm are no even multiple of 24 nm and pass.
