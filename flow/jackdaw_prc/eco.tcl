@@ -1,112 +1,47 @@
 # Jackdaw-PRC changes on the routed database
 
 source flow/lib/common.tcl
-set corners {slow fast}
-open_stage route
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
-# Time on extracted parasitics
-# extract_parasitics keeps its result to itself, so the timer reads it back from a SPEF, once for each corner.
-# Without that, r07's ECO timed the routed database with no wire at all (+175 ps where sign-off found
-# -241 ps) and kept every swap.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $out_dir/eco.spef
-}
-report_timing_summary eco_start
-
-# Collect the tree's buffers, gates and dummy loads, which keep their flavour so that the tree stays as built
-set block [ord::get_db_block]
-set clock_cells [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+# Run one ECO step in an OpenROAD session of its own
+# No session that saves a database may run extract_parasitics, which drops the router's patches
+# (r07's ECO did, and sign-off found 26,454 minimum-area items on its final database). The router
+# alone also needs about 20 GB, so it gets a session without Liberty or parasitics.
+proc run_step {script log settings} {
+    global out_dir thread_count
+    dict for {name value} $settings {
+        set ::env($name) $value
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
-            dict set clock_cells [[$iterm getInst] getName] 1
-        }
-    }
+    set start [clock seconds]
+    exec [info nameofexecutable] -no_init -no_splash -threads $thread_count -exit -log $out_dir/logs/$log.log \
+        flow/jackdaw_prc/$script.tcl >@ stdout 2>@ stderr
+    puts "eco: $log took [expr {([clock seconds] - $start + 30) / 60}] min"
 }
 
-# Swap every LVT and SLVT logic cell and flop to RVT
-# The three flavours share one layout but for the implants, so the routing stays as it is. At SS the
-# LVT scan flops alone leak several times their RVT twins, which decides the idle ratio. Cells on paths
-# that then fail setup go back below, which is quicker than asking the slack of every cell first.
-set db [ord::get_db]
-set swapped [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
-        continue
-    }
-    if {[dict exists $clock_cells [$inst getName]] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} $base]} {
-        continue
-    }
-    set twin [$db findMaster ${base}_ASAP7_75t_R]
-    if {$twin eq "NULL"} {
-        continue
-    }
-    dict set swapped [$inst getName] [list $inst $master]
-    $inst swapMaster $twin
+# Repair and route until every target is met or the rounds run out
+# Round 0 swaps the flavours first, so that the repairs see them. Each round extracts its database,
+# repairs on that extraction, and routes the changes.
+set eco_rounds 3
+if {[info exists ::env(ECO_ROUNDS)]} {
+    set eco_rounds $::env(ECO_ROUNDS)
 }
-puts "eco: [dict size $swapped] cells swapped to RVT"
-
-# Take back the swaps on every path within the setup margin (ps)
-set setup_margin 10
-for {set round 1} {$round <= 12} {incr round} {
-    set restored 0
-    set failing 0
-    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20000 -endpoint_path_count 1] {
-        incr failing
-        foreach point [get_property $path points] {
-            set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set name [$inst getName]
-            if {[dict exists $swapped $name]} {
-                lassign [dict get $swapped $name] inst master
-                $inst swapMaster $master
-                dict unset swapped $name
-                incr restored
-            }
-        }
-    }
-    puts "eco: round $round, $failing paths within the margin, $restored swaps taken back"
-    if {$restored == 0} {
+set database $out_dir/route.odb
+for {set round 0} {1} {incr round} {
+    run_step eco_extract eco_extract_$round [dict create ECO_DATABASE $database ECO_SPEF $out_dir/eco_$round.spef]
+    run_step eco_repair eco_repair_$round [dict create ECO_DATABASE $database ECO_SPEF $out_dir/eco_$round.spef \
+        ECO_ROUND $round ECO_LAST [expr {$round >= $eco_rounds}] ECO_OUTPUT $out_dir/eco_${round}_placed.odb \
+        ECO_STATUS $out_dir/reports/eco_status.txt]
+    set status [string trim [read [set channel [open $out_dir/reports/eco_status.txt]]]]
+    close $channel
+    if {$status ne "repaired"} {
         break
     }
+    run_step eco_route eco_route_$round [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb \
+        ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb]
+    set database $out_dir/eco_[expr {$round + 1}].odb
 }
-
-# Take back the swaps that drive a pin beyond the slew margin (ps); the Liberty limit is 320 ps
-set slew_margin 300
-set restored 0
-foreach name [dict keys $swapped] {
-    lassign [dict get $swapped $name] inst master
-    set worst 0.0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
-            foreach property {slew_max_rise slew_max_fall} {
-                set worst [expr {max($worst, [get_property $pin $property])}]
-            }
-        }
-    }
-    if {$worst > $slew_margin} {
-        $inst swapMaster $master
-        dict unset swapped $name
-        incr restored
-    }
+if {$status eq "clean"} {
+    puts "eco: every target met after $round rounds"
+} else {
+    puts "eco: targets still missed after $eco_rounds rounds, see the last figures above"
 }
-puts "eco: $restored swaps taken back for slew"
-puts "eco: [dict size $swapped] cells stay RVT"
-report_timing_summary eco_swapped
-
-save_stage eco
+file rename -force $out_dir/eco_${round}_placed.odb $out_dir/eco.odb

@@ -1,0 +1,418 @@
+# Jackdaw-PRC ECO repair
+
+source flow/lib/common.tcl
+set corners {slow fast typical}
+set corner_flavour(typical) TT
+set round $::env(ECO_ROUND)
+open_stage [file rootname [file tail $::env(ECO_DATABASE)]]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Time on the extraction at every corner
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Limits and margins (ps)
+# Pins within the slew margin of the Liberty limit of 320 ps are repaired too, and the timer lists them
+# through a tighter design limit. Clock pins are held to sign-off's 60 ps at TT.
+set data_slew_limit 320
+set data_slew_target 310
+set clock_slew_limit 60
+set clock_slew_target 56
+set eco_hold_margin 6
+set eco_setup_margin 5
+set_max_transition $data_slew_target [current_design]
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+
+# List the pins over the design's slew limit at one corner, with their slews
+proc slew_misses {corner} {
+    global out_dir
+    set report $out_dir/reports/eco_slew_$corner.txt
+    report_check_types -max_slew -violators -corner $corner -digits 1 > $report
+    set misses [dict create]
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+            dict set misses $pin $slew
+        }
+    }
+    close $channel
+    return $misses
+}
+
+# Collect the clock pins of registers, macros and clock gates
+proc clock_sinks {} {
+    global block
+    set pins [all_registers -clock_pins]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+# List the clock pins over the target at TT, with their slews
+proc clock_slew_misses {target} {
+    set scene [sta::find_scene typical]
+    set misses [dict create]
+    foreach pin [clock_sinks] {
+        set worst 0.0
+        foreach vertex [$pin vertices] {
+            foreach transition {rise fall} {
+                set worst [expr {max($worst, [$vertex slew_scenes_string $transition [list $scene] max false 3])}]
+            }
+        }
+        if {$worst > $target} {
+            dict set misses [get_full_name $pin] $worst
+        }
+    }
+    return $misses
+}
+
+proc worst_slack {corner side} {
+    set worst 1e6
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Report the figures and tell whether every target is met
+proc eco_status {label} {
+    global corners data_slew_limit clock_slew_limit
+    set clean 1
+    set line "eco: $label:"
+    foreach corner $corners {
+        set setup [worst_slack $corner max]
+        set hold [worst_slack $corner min]
+        set data 0
+        set worst_data 0.0
+        dict for {pin slew} [slew_misses $corner] {
+            if {$slew > $data_slew_limit} {
+                incr data
+                set worst_data [expr {max($worst_data, $slew)}]
+            }
+        }
+        append line [format " %s setup %.1f hold %.1f slew misses %d (worst %.1f)," $corner $setup $hold $data $worst_data]
+        if {$setup < 0 || $hold < 0 || $data > 0} {
+            set clean 0
+        }
+    }
+    set clocks [dict values [clock_slew_misses $clock_slew_limit]]
+    append line [format " clock-slew misses at typical %d (worst %.1f)" [llength $clocks] [tcl::mathfunc::max 0.0 {*}$clocks]]
+    if {[llength $clocks] > 0} {
+        set clean 0
+    }
+    puts $line
+    return $clean
+}
+
+# Record each instance's master and place, and each net's pin count, before a round's edits
+proc take_snapshot {} {
+    global block snapshot_instances snapshot_nets
+    set snapshot_instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set snapshot_instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set snapshot_nets [dict create]
+    foreach net [$block getNets] {
+        dict set snapshot_nets [$net getName] [llength [$net getITerms]]
+    }
+}
+
+proc changed_instance {inst} {
+    global snapshot_instances
+    set name [$inst getName]
+    if {![dict exists $snapshot_instances $name]} {
+        return 1
+    }
+    expr {[dict get $snapshot_instances $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
+}
+
+# Legalize new and resized cells with every other cell locked
+proc place_changed_cells {} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![changed_instance $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Remove the wires of every signal net whose pins changed or moved
+proc destroy_changed_wires {} {
+    global block snapshot_nets
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![changed_instance $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $snapshot_nets $name] || [dict get $snapshot_nets $name] != [llength [$net getITerms]])} {
+            dict set nets $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: [dict size $nets] nets touched, $destroyed wires removed"
+}
+
+# Find the next drive of a cell's family: at least twice the drive, else the largest
+proc larger_master {master} {
+    global db dont_use_cells
+    if {![regexp {^([A-Z0-9]+?)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> family size flavour]} {
+        return ""
+    }
+    set sizes [dict create]
+    foreach library [$db getLibs] {
+        foreach cell [$library getMasters] {
+            set name [$cell getName]
+            if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" $name -> other] || $other <= $size} {
+                continue
+            }
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                dict set sizes $other $cell
+            }
+        }
+    }
+    set larger ""
+    foreach other [lsort -integer [dict keys $sizes]] {
+        set larger [dict get $sizes $other]
+        if {$other >= 2 * $size} {
+            break
+        }
+    }
+    return $larger
+}
+
+# Upsize the driver of each listed pin, or buffer the pins where the driver cannot grow
+proc strengthen_drivers {pins kind} {
+    global round
+    set loads [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        set key [expr {$driver eq "" ? "port:[get_full_name [get_nets -of_objects $pin]]" : [get_full_name [get_cells -of_objects $driver]]}]
+        # Take every load of a driver whose own pin is over
+        if {[get_property $pin direction] ne "output"} {
+            dict lappend loads $key $name
+        } else {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                dict lappend loads $key [get_full_name $load]
+            }
+        }
+    }
+    set upsized 0
+    set buffered 0
+    dict for {key names} $loads {
+        set inst [[ord::get_db_block] findInst $key]
+        set larger [expr {$inst eq "NULL" ? "" : [larger_master [[$inst getMaster] getName]]}]
+        if {$larger ne ""} {
+            $inst swapMaster $larger
+            incr upsized
+            continue
+        }
+        if {$names eq ""} {
+            puts "eco: $kind slew at $key left, no larger cell"
+            continue
+        }
+        set names [lsort -unique $names]
+        set cell [expr {$kind eq "clock" ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_R"}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -buffer_name eco${round}_${kind}_$buffered \
+            -net_name eco${round}_${kind}_net_$buffered
+        incr buffered
+    }
+    puts "eco: $kind slew, $upsized drivers upsized, $buffered buffers added"
+}
+
+# Delay each hold endpoint that repair_timing leaves, where setup allows it
+proc buffer_hold_leftovers {round} {
+    global eco_hold_margin
+    set added 0
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set setup 1e6
+        foreach other [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+            set setup [expr {min($setup, [get_property $other slack])}]
+        }
+        if {$setup < 60} {
+            puts "eco: hold at [get_full_name $pin] left, setup slack [format %.1f $setup] ps"
+            continue
+        }
+        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco${round}_hold_$added \
+            -net_name eco${round}_hold_net_$added
+        incr added
+    }
+    puts "eco: $added hold delay cells added by hand"
+}
+
+# Swap to RVT ahead of the first repairs
+if {$round == 0} {
+    # Collect the tree's buffers, gates and dummy loads, which keep their flavour so that the tree stays as built
+    set clock_cells [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+                dict set clock_cells [[$iterm getInst] getName] 1
+            }
+        }
+    }
+
+    # Swap every LVT and SLVT logic cell and flop to RVT
+    # The three flavours share one layout but for the implants, so the routing stays as it is. At SS the
+    # LVT scan flops alone leak several times their RVT twins, which decides the idle ratio. Cells on paths
+    # that then fail setup go back below, which is quicker than asking the slack of every cell first.
+    # The swap comes ahead of the repairs, so that they see the final flavours.
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+            continue
+        }
+        if {[dict exists $clock_cells [$inst getName]] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} $base]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        dict set swapped [$inst getName] [list $inst $master]
+        $inst swapMaster $twin
+    }
+    puts "eco: [dict size $swapped] cells swapped to RVT"
+
+    # Take back the swaps on every path within the setup margin (ps)
+    set setup_margin 10
+    for {set pass 1} {$pass <= 12} {incr pass} {
+        set restored 0
+        set failing 0
+        foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20000 -endpoint_path_count 1] {
+            incr failing
+            foreach point [get_property $path points] {
+                set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set name [$inst getName]
+                if {[dict exists $swapped $name]} {
+                    lassign [dict get $swapped $name] inst master
+                    $inst swapMaster $master
+                    dict unset swapped $name
+                    incr restored
+                }
+            }
+        }
+        puts "eco: swap pass $pass, $failing paths within the margin, $restored swaps taken back"
+        if {$restored == 0} {
+            break
+        }
+    }
+
+    # Take back the swaps that drive a pin beyond the slew margin (ps); the Liberty limit is 320 ps
+    set slew_margin 300
+    set restored 0
+    foreach name [dict keys $swapped] {
+        lassign [dict get $swapped $name] inst master
+        set worst 0.0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
+                foreach property {slew_max_rise slew_max_fall} {
+                    set worst [expr {max($worst, [get_property $pin $property])}]
+                }
+            }
+        }
+        if {$worst > $slew_margin} {
+            $inst swapMaster $master
+            dict unset swapped $name
+            incr restored
+        }
+    }
+    puts "eco: $restored swaps taken back for slew"
+    puts "eco: [dict size $swapped] cells stay RVT"
+}
+set clean [eco_status "round $round, [file tail $::env(ECO_DATABASE)]"]
+
+# Stop on a clean database or at the last round
+set channel [open $::env(ECO_STATUS) w]
+if {$clean || $::env(ECO_LAST)} {
+    puts $channel [expr {$clean ? "clean" : "missed"}]
+    close $channel
+    report_timing_summary eco
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+puts $channel repaired
+close $channel
+
+# Repair slews, hold and setup on the extracted wires
+# The resizer estimates no wire for a net that it creates or changes, so the next round's extraction
+# judges these repairs.
+take_snapshot
+global_route -start_incremental
+strengthen_drivers [dict keys [clock_slew_misses $clock_slew_target]] clock
+set pins {}
+foreach corner $corners {
+    lappend pins {*}[dict keys [slew_misses $corner]]
+}
+strengthen_drivers [lsort -unique $pins] data
+if {[worst_slack slow max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
+buffer_hold_leftovers $round
+
+# Place the new and resized cells and route them globally
+place_changed_cells
+global_connect
+destroy_changed_wires
+global_route -end_incremental
+write_db $::env(ECO_OUTPUT)
