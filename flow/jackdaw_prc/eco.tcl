@@ -20,9 +20,9 @@ proc run_step {script log settings} {
 # Repair and route until every target is met or the rounds run out
 # Round 0 swaps the flavours first, so that the repairs see them. Each round extracts its database,
 # repairs on that extraction, and routes the changes.
-# No repair round runs unless asked for (ECO_ROUNDS): the router took 54 min at four threads for the first
-# of its passes on 50 changed nets, since it visits the whole block, and more passes followed.
-set eco_rounds 0
+# One repair round runs unless ECO_ROUNDS asks for more or none. The router visits the whole block in each
+# (54 min at four threads for its first pass on 50 changed nets of r07's database).
+set eco_rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }

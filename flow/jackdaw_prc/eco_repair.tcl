@@ -25,6 +25,7 @@ set clock_slew_limit 60
 set clock_slew_target 56
 set eco_hold_margin 6
 set eco_setup_margin 5
+set port_window 27e-12
 set_max_transition $data_slew_target [current_design]
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
@@ -83,9 +84,18 @@ proc worst_slack {corner side} {
     return $worst
 }
 
+# Read the extraction again after the balance step's trials on estimates
+proc eco_restore_parasitics {} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+}
+source $block_dir/eco_balance.tcl
+
 # Report the figures and tell whether every target is met
 proc eco_status {label} {
-    global corners data_slew_limit clock_slew_limit
+    global corners data_slew_limit clock_slew_limit port_window
     set clean 1
     set line "eco: $label:"
     foreach corner $corners {
@@ -103,6 +113,11 @@ proc eco_status {label} {
         if {$setup < 0 || $hold < 0 || $data > 0} {
             set clean 0
         }
+    }
+    set port_worst [eco_port_worst [eco_port_offsets clk [eco_port_cells]]]
+    append line [format " port registers within %.1f ps of the mean," [expr {$port_worst * 1e12}]]
+    if {$port_worst > $port_window} {
+        set clean 0
     }
     set clocks [dict values [clock_slew_misses $clock_slew_limit]]
     append line [format " clock-slew misses at typical %d (worst %.1f)" [llength $clocks] [tcl::mathfunc::max 0.0 {*}$clocks]]
@@ -398,6 +413,7 @@ close $channel
 # judges these repairs.
 take_snapshot
 global_route -start_incremental
+eco_balance_ports
 strengthen_drivers [dict keys [clock_slew_misses $clock_slew_target]] clock
 set pins {}
 foreach corner $corners {
