@@ -7,12 +7,28 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 export FLOW_BLOCK FLOW_THREADS
 
-flow_block_dir := flow/$(FLOW_BLOCK)
-flow_common := flow/lib/common.tcl $(flow_block_dir)/setup.tcl
+# Block scripts and settings
+# The narrow revision (FLOW_BLOCK=jackdaw_prc_narrow) runs the base's block scripts, with its own
+# settings read after the base's.
+flow_block_dir := flow/jackdaw_prc
+flow_setup := $(flow_block_dir)/setup.tcl
+ifneq ($(FLOW_BLOCK),jackdaw_prc)
+flow_setup += flow/$(FLOW_BLOCK)/setup.tcl
+endif
+flow_common := flow/lib/common.tcl $(flow_setup)
 flow_openroad = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log
 
+# Frozen netlist
+# sha256 of build/jackdaw_prc/synth.v as synthesized from the RTL of 58a9155 (r06 to r08), printed by sha256sum
+frozen_netlist_sha256 := 361b0be42c2a35d76a11e8dd181928a0899c9e3b4228d7bd948960a2d20558fa
+flow_check_netlist = echo "$(frozen_netlist_sha256)  $(1)" | sha256sum --check --strict
+
 # Inputs of each stage, the previous stage by its hash
+ifeq ($(FLOW_BLOCK),jackdaw_prc)
 flow_synth_inputs := flow/lib/synth.tcl $(flow_block_dir)/setup.tcl $(sort $(wildcard rtl/*.sv))
+else
+flow_synth_inputs := $(FLOW_OUT)/synth.v
+endif
 flow_floorplan_inputs := flow/lib/floorplan.tcl $(flow_common) $(flow_block_dir)/floorplan.tcl \
 	$(flow_block_dir)/pins.tcl $(flow_block_dir)/scan_replace.tcl constraints/func.sdc $(FLOW_OUT)/synth.hash
 flow_pdn_inputs := flow/lib/pdn.tcl $(flow_common) $(flow_block_dir)/pdn.tcl constraints/func.sdc \
@@ -59,8 +75,20 @@ $(FLOW_OUT)/eco.hash: $(FLOW_OUT)/route.odb
 $(FLOW_OUT)/final.hash: $(FLOW_OUT)/eco.odb
 
 # Run the stages
+ifeq ($(FLOW_BLOCK),jackdaw_prc)
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.hash
 	$(YOSYS) -q -l $(FLOW_OUT)/logs/synth.log -c flow/lib/synth.tcl
+else
+# Take the base's netlist, and stop unless it is the frozen one
+# The revision never synthesizes, so its logic is the base's byte for byte.
+$(FLOW_OUT)/synth.hash: $(FLOW_OUT)/synth.v
+$(FLOW_OUT)/floorplan.hash: $(FLOW_OUT)/synth.hash
+$(FLOW_OUT)/synth.v: flow-force
+	@$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc synth
+	@$(call flow_check_netlist,build/jackdaw_prc/synth.v)
+	@mkdir -p $(FLOW_OUT)/logs
+	@cmp -s build/jackdaw_prc/synth.v $@ || cp build/jackdaw_prc/synth.v $@
+endif
 
 $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grt.odb $(FLOW_OUT)/route.odb: $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.hash
 	$(call flow_openroad,$*) flow/lib/$*.tcl
