@@ -5,7 +5,7 @@ if {[info exists ::env(FLOW_BLOCK)]} {
     set block_name $::env(FLOW_BLOCK)
 }
 source flow/$block_name/setup.tcl
-set database build/$design_name/place.odb
+set database build/$block_name/place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
@@ -46,9 +46,24 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
+# Look up the outline targets of the revision
+# The narrow revision gives up an east strip at the base's height, so its aspect is that of its core.
+set outline_targets {
+    jackdaw_prc {utilization 51.0 aspect 1.6}
+    jackdaw_prc_narrow {utilization 55.0 aspect 1.479 height 127.44}
+}
+if {![dict exists $outline_targets $block_name]} {
+    puts "FAIL settings: no outline targets for $block_name"
+    puts "0 passed, 1 failed"
+    exit 1
+}
+set target_utilization [dict get $outline_targets $block_name utilization]
+set target_aspect [dict get $outline_targets $block_name aspect]
+puts "check_floorplan: $block_name targets [dict get $outline_targets $block_name]"
+
 # Check the settings against the targets
-verdict settings/utilization [expr {abs($core_utilization - 0.51) <= 0.01}] "core_utilization $core_utilization"
-verdict settings/aspect [expr {abs($core_aspect - 1.6) <= 0.02}] "core_aspect $core_aspect"
+verdict settings/utilization [expr {abs(100 * $core_utilization - $target_utilization) <= 1.0}] "core_utilization $core_utilization"
+verdict settings/aspect [expr {abs($core_aspect - $target_aspect) <= 0.02}] "core_aspect $core_aspect"
 
 # Check the starting utilization from the synthesized cell area kept by the floorplan
 set macros {}
@@ -65,12 +80,19 @@ if {$property eq "NULL" || $property eq ""} {
     verdict utilization 0 "the database keeps no start_cell_area from the floorplan"
 } else {
     set start [expr {100.0 * ([$property getValue] + $macro_area) / ($core_width * $core_height)}]
-    verdict utilization [expr {abs($start - 51.0) <= 1.0}] [format "starting utilization %.2f%% (51 +- 1)" $start]
+    verdict utilization [expr {abs($start - $target_utilization) <= 1.0}] \
+        [format "starting utilization %.2f%% (%.0f +- 1)" $start $target_utilization]
 }
 
 # Check the aspect of the core
 set aspect [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f (1.6 +- 0.02)" $core_width $core_height $aspect]
+verdict aspect [expr {abs($aspect - $target_aspect) <= 0.02}] \
+    [format "core %.2f x %.2f um, aspect %.3f (%s +- 0.02)" $core_width $core_height $aspect $target_aspect]
+if {[dict exists $outline_targets $block_name height]} {
+    set target_height [dict get $outline_targets $block_name height]
+    verdict height [expr {abs($core_height - $target_height) < 0.001}] \
+        [format "core height %.2f um (the base's %.2f)" $core_height $target_height]
+}
 
 # Check macro count and orientation
 set page_rams {}
@@ -170,7 +192,12 @@ foreach macro $macros {
 }
 
 # Check the edge of every pin
-set reach [expr {[um [$core xMin]] + $core_width * $narrow_ratio}]
+# North and south pins stay within the narrow revision's reach of the base's core.
+set base_core_width $core_width
+if {[info exists base_die_width]} {
+    set base_core_width [expr {$base_die_width - 2 * $core_margin}]
+}
+set reach [expr {[um [$core xMin]] + $base_core_width * $narrow_ratio}]
 set on_edge {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
