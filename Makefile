@@ -4,7 +4,8 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 .PHONY: all model cases bench four-state ci clean signoff own-checks scan-shift scan-shift-fault idle-ratio \
-	idle-ratio-fault slvt-share slvt-share-fault congestion-map
+	idle-ratio-fault slvt-share slvt-share-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
+	check-floorplan-narrow
 
 all: final views
 
@@ -64,18 +65,57 @@ slvt-share-fault: $(FLOW_OUT)/final.odb
 	grep -q '^SLVT FAIL [0-9.]*% over' build/slvt_share_fault.log
 	@echo "slvt-share-fault: the check failed with every RVT cell swapped to SLVT, as it must"
 
+# narrow revision's pins and macros against the base's, on both revisions' PINS_STAGE databases
+PINS_STAGE ?= floorplan
+pins_compare = PINS_STAGE=$(PINS_STAGE) $(OPENROAD) -no_init -no_splash -exit scripts/compare_pins.tcl
+
+compare-pins:
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc $(PINS_STAGE)
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc_narrow $(PINS_STAGE)
+	$(pins_compare)
+
+# the comparison with a north pin moved, then with two east pins swapped, in the revision
+compare-pins-fault:
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc $(PINS_STAGE)
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc_narrow $(PINS_STAGE)
+	@for fault in move:'DIFFERENT wn_page\[5\]' swap:'DIFFERENT east order'; do \
+		PINS_FAULT=$${fault%%:*} $(pins_compare) > build/compare_pins_$${fault%%:*}.txt 2>&1; \
+		status=$$?; \
+		cat build/compare_pins_$${fault%%:*}.txt; \
+		if [ $$status -ne 0 ] && grep -q "^compare_pins: $${fault#*:}" build/compare_pins_$${fault%%:*}.txt \
+			&& grep -q '^PINS FAIL' build/compare_pins_$${fault%%:*}.txt; then \
+			echo "compare-pins-fault: $${fault%%:*} fault caught"; \
+		else \
+			echo "compare-pins-fault: $${fault%%:*} fault NOT caught"; \
+			exit 1; \
+		fi; \
+	done
+
+# floorplan and scan check of the narrow revision's placed database, with its own outline
+check-floorplan-narrow:
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc_narrow check-floorplan
+
+# the revision's netlist check on the frozen netlist with one inverter resized
+netlist-check-fault: build/jackdaw_prc/synth.v
+	@mkdir -p build/jackdaw_prc_narrow/fault
+	sed '0,/INVx1_ASAP7_75t_R /s//INVx2_ASAP7_75t_R /' build/jackdaw_prc/synth.v > build/jackdaw_prc_narrow/fault/synth.v
+	! $(call flow_check_netlist,build/jackdaw_prc_narrow/fault/synth.v)
+	@echo "netlist-check-fault: the check failed on the changed netlist, as it must"
+
 # track usage per layer from the routed database
 congestion-map: $(FLOW_OUT)/route.odb
 	CONGESTION_DB=$(FLOW_OUT)/route.odb $(OPENROAD) -no_init -no_splash -exit scripts/congestion_shapes.tcl
 	python3 scripts/congestion_map.py $(FLOW_OUT)/route.congestion.txt $(FLOW_OUT)/images/route.congestion.png
 
-# the project's own checks, each run even when another fails
+# the project's own checks, each run even when another fails; the pin comparison builds the narrow
+# revision to its final database
 own-checks: $(FLOW_OUT)/final.odb views
 	@status=0; \
 	for target in four-state check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
-		slvt-share-fault check-floorplan-fault views-check-fault; do \
+		slvt-share-fault check-floorplan-fault views-check-fault check-floorplan-narrow compare-pins compare-pins-fault \
+		netlist-check-fault; do \
 		echo "own-checks: $$target"; \
-		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$target PINS_STAGE=final || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -90,4 +130,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/jackdaw_prc build/signoff
+	rm -rf build/jackdaw_prc build/jackdaw_prc_narrow build/signoff
