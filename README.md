@@ -70,7 +70,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check (about 27 minutes on 14 threads) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (about 27 minutes on 14 threads before the narrow steps) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
@@ -78,7 +78,10 @@ stand in `signoff/pending`.
 | `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed |
 | `make` | The flow to the final database and GDS, and the hand-off views |
 | `make views` | Hand-off views in `build/jackdaw_prc/views/` (see the integration notes) |
+| `make STAGE FLOW_BLOCK=jackdaw_prc_narrow` | A stage of the narrow revision, in `build/jackdaw_prc_narrow/`; it starts from the base's `synth.v` and stops unless its sha256 is the frozen netlist's |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check-floorplan-narrow` | The same check on the narrow revision, with its own outline |
+| `make compare-pins` | Compares the narrow revision's pins and macros with the base's on both floorplans (`PINS_STAGE=final` on both final databases) |
 | `make scan-shift` | Traces and shifts every scan chain of the final netlist |
 | `make idle-ratio` | Idle over workload standard-cell power at SS on the final netlist, limit 15% |
 | `make slvt-share` | SLVT share of the final cells, limit 28% |
@@ -86,8 +89,16 @@ stand in `signoff/pending`.
 | `make signoff` | Every result from the checkout, the whole sign-off, then every own check and its planted fault |
 
 Each own check is seen to fail once on a planted fault: `check-floorplan-fault`, `scan-shift-fault`,
-`idle-ratio-fault`, `slvt-share-fault` and `views-check-fault`, and the four-state check through the
-sign-off's `faults` check.
+`idle-ratio-fault`, `slvt-share-fault`, `views-check-fault`, `compare-pins-fault` (a moved north pin,
+then two swapped east pins) and `netlist-check-fault` (the frozen netlist with one inverter resized),
+and the four-state check through the sign-off's `faults` check.
+
+The narrow revision is one flow with the base: `FLOW_BLOCK=jackdaw_prc_narrow` runs the base's
+scripts with the settings of `flow/jackdaw_prc_narrow/setup.tcl` read after the base's (55% starting
+utilization and the aspect of a 188.46 x 127.44 um core). It never synthesizes. Its macros stand in
+the base's places, its west, north and south pins are the base's, and its east pins keep the base's
+order and y positions on its own east edge. Its sign-off configuration is
+`signoff/jackdaw_prc_narrow.toml`.
 
 `build/` is the output folder. Make it a link to a cache folder if you want results to survive a new
 checkout; every result is rebuilt from committed files.
