@@ -83,6 +83,13 @@ else
 # The revision never synthesizes, so its logic is the base's byte for byte.
 $(FLOW_OUT)/synth.hash: $(FLOW_OUT)/synth.v
 $(FLOW_OUT)/floorplan.hash: $(FLOW_OUT)/synth.hash
+
+# Take the base's scan order, from its last placement
+# The order is among the placement's inputs, so a new base placement places the revision again.
+flow_place_inputs += build/jackdaw_prc/reports/scan_chains.txt
+$(FLOW_OUT)/place.hash: build/jackdaw_prc/reports/scan_chains.txt
+build/jackdaw_prc/reports/scan_chains.txt:
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc place
 $(FLOW_OUT)/synth.v: flow-force
 	@$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc synth
 	@$(call flow_check_netlist,build/jackdaw_prc/synth.v)

@@ -13,3 +13,6 @@ set core_aspect [expr {188.46 / 127.44}]
 # Keep the base's north and south pins
 # The pin script spreads them over fractions of the base's die width (208.44 um from the frozen netlist).
 set base_die_width 208.44
+
+# Keep the base's scan chains, as its placement wrote them
+set scan_order_file build/jackdaw_prc/reports/scan_chains.txt
