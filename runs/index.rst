@@ -85,6 +85,24 @@ models and is an estimate until the sign-off extraction.
      - 0
      - 6 router markers (M4 spacing at SRAM pins)
      - 69,729 placed, 15,040 um2 after global route
+   * - n01
+     - 58a9155, narrow revision, chains stitched by its own locations
+     - global route
+     - +1.1 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - not routed
+     - 69,643 placed, 14,997 um2 after global route
+   * - n02
+     - 58a9155, narrow revision with the base's scan chains
+     - global route
+     - +0.9 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - not routed
+     - 69,648 placed, 15,012 um2 after global route
 
 r01: first placements at D = 24
 -------------------------------
@@ -485,4 +503,74 @@ on the final database: scan shift passes on every chain, the SLVT share is 1.03%
 is 6.82% (1.31 of 19.20 mW at SS, macros 1.60 and 33.3 mW beside it, estimates).
 
 .. image:: ../doc/images/jackdaw_prc_final.png
+   :width: 600
+
+n01 and n02: the narrow revision to global routing
+--------------------------------------------------
+
+Both runs take the frozen netlist (sha256 361b0be4...) through the base's scripts with the narrow
+settings, `make grt FLOW_BLOCK=jackdaw_prc_narrow FLOW_THREADS=3`. The floorplan gives a core of
+188.46 x 127.44 um and a die of 192.78 x 131.76 um (25,400.7 um2), at 55.03% starting utilization.
+The pin comparison passes on the floorplans against the base's floorplan of the same commit: 287
+west, 29 north and 102 south pins equal in layer and rectangle, 260 east pins at the base's y on the
+edge 15.66 um further west, in the base's order, and the 12 macros in the base's places.
+
+n01 stitched its scan chains by its own locations. The frozen check against the base's final
+database (r07's) then failed on logic:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed, 138 s
+           fail logic: 12074 changes: _082032_ (its cell or an input differs), ...
+
+Every change is a scan input on another flop, since each revision ordered its chains by its own
+placement. n02 reads the base's chain order from its placement report, so both revisions have one
+netlist and one set of test patterns. Its global-route database passes the frozen check against
+the base's placement of r08 (`-D stage=grt -D base_stage=...`: logic, ports and pin order, 3 of 3
+items). That costs routing: the chains follow the base's placement,
+and global routing uses more of every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - n01
+     - n02
+   * - Setup WNS at placement, clock tree, global route (ps)
+     - +73.8, +0.6, +1.1
+     - +59.2, +3.5, +0.9
+   * - TNS at every stage
+     - 0
+     - 0
+   * - Hold WNS after global route (ps)
+     - +5.0
+     - +5.0
+   * - Hold buffers after the tree, after global route
+     - 1,580, 1,760
+     - 1,527, 1,904
+   * - Global-route usage M2, M3, M4, M5, M6, M7 (%)
+     - 51.6, 41.9, 26.6, 13.5, 11.5, 1.8
+     - 55.7, 46.0, 34.9, 16.3, 14.7, 2.5
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Port registers against the mean, clk at SS and FF (ps)
+     - -38.1, +22.7
+     - +35.4, +26.0
+
+r07's global route had 1,986 hold buffers and used M2 51.1%, M3 39.3% and M4 26.2%. The worst setup
+endpoint is the root gate's enable from the core reset in both runs, not on the east side. Binned by
+distance from the east edge (n01, placement parasitics on the global-route database, propagated
+clocks), the worst of the 1,500 worst endpoints within 20 um of the edge is +100.6 ps (`out_ready`
+to `u_packer.out_data`), and +87.0 ps from 20 to 40 um (`u_ingest.drop_aborted` to
+`u_sequencer.pages_aborted`); r07's base gives +66.2 and +102.9 ps in the same bands. The given-up
+strip therefore costs no setup slack at the packer at this stage.
+
+The port registers of `clk` fall outside the 30 ps window at SS in both runs (the notice registers
+in n01, `u_classify.cls_class_count` in n02), on estimated parasitics; sign-off measures them after
+routing. The floorplan check fails in both runs on `macros/stack_gap`: the stacked page-buffer SRAMs
+stand 1.056 um apart where 1.08 is set, because the macro placer moves every second SRAM 0.024 um up
+onto the M4 pin grid. The base's floorplan gives the same gap. Detailed routing was not started.
+
+.. image:: ../doc/images/jackdaw_prc_narrow_place.png
    :width: 600

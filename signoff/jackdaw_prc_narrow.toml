@@ -14,7 +14,7 @@ synth = "build/jackdaw_prc_narrow/synth.v"
 odb = "build/jackdaw_prc_narrow/$stage.odb"
 gds = "build/jackdaw_prc_narrow/$stage.gds"
 
-# the base's logic, ports and pin order, from its database of the same stage
+# the base's logic, ports and pin order, from its final database
 [frozen]
 start = "build/jackdaw_prc/$base_stage.odb"
 keep = ["logic", "ports", "pin_order"]

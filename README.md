@@ -35,7 +35,7 @@ models with the 10% derate, so it is an estimate.
 | Static IR drop | 2% per rail | 4.76% VDD, 6.28% VSS, at SRAMs (estimate) | r07 sign-off |
 | Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r07 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.82% (1.31 of 19.20 mW at SS, with the SPEF of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r07 final database |
-| Narrow revision at 55% | same targets | not run | |
+| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +0.9 ps, hold +5.0 ps, no overflow after global route (estimates); not routed | n02 |
 
 ## Status
 
