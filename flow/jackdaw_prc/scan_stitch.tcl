@@ -88,6 +88,33 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 }
 lappend chains [order_bands $apb_flops $scan_band]
 
+# Take the chains of another placement when the settings name its order
+# The narrow revision keeps the base's chains, so that both revisions have one netlist and one set of
+# test patterns.
+if {[info exists scan_order_file]} {
+    set chains {}
+    set order [open $scan_order_file]
+    foreach line [split [read $order] \n] {
+        set name [string trim $line]
+        if {[regexp {^chain \d+ } $name]} {
+            lappend chains {}
+        } elseif {$name ne ""} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [llength $chains] == 0} {
+                error "scan: $name in $scan_order_file is not a scan flop of a chain here"
+            }
+            lset chains end [concat [lindex $chains end] [list [list $inst 0 0]]]
+        }
+    }
+    close $order
+    set ordered [llength [concat {*}$chains]]
+    set present [expr {$total + [llength $apb_flops]}]
+    if {[llength $chains] != $core_chain_count + 1 || $ordered != $present} {
+        error "scan: $scan_order_file gives $ordered flops on [llength $chains] chains, the design has $present"
+    }
+    puts "scan: chain order taken from $scan_order_file"
+}
+
 # Net on an instance pin, made if the pin has none
 proc pin_net {inst pin} {
     global block

@@ -3,7 +3,7 @@
 set block_name $::env(FLOW_BLOCK)
 set block_dir flow/$block_name
 source $block_dir/setup.tcl
-set out_dir build/$design_name
+set out_dir build/$block_name
 file mkdir $out_dir/reports $out_dir/images
 set_thread_count $thread_count
 
