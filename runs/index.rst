@@ -85,6 +85,15 @@ models and is an estimate until the sign-off extraction.
      - 0
      - 6 router markers (M4 spacing at SRAM pins)
      - 69,729 placed, 15,040 um2 after global route
+   * - r08
+     - 58a9155, stacked-SRAM gap, M6 pin width, SRAM grid (flow of 1fab47a)
+     - detailed route; ECO stage started
+     - +2.6 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 0 router markers
+     - 69,681 placed, 15,020 um2 after global route
    * - n01
      - 58a9155, narrow revision, chains stitched by its own locations
      - global route
@@ -552,6 +561,69 @@ that never writes a database.
 
 M6.W.3 lies at the west pins: a 64 nm pin is an even multiple of the 32 nm minimum width. The pins
 on M6 now take 32 nm. M4 and M5 pins of 64 nm are no even multiple of 24 nm and pass.
+
+r08: SRAM gap, pin width and the SRAM grid
+------------------------------------------
+
+This run takes the frozen netlist through the flow of 1fab47a, with three changes from r07's
+sign-off: the stacked SRAMs stand 1.08 um apart (the macro placer snaps them to 1.056 um), the west
+M6 pins are 32 nm wide, and each SRAM has its own grid with the M7 to M9 straps at 10.8 um (see the
+power grid in the specification). Synthesis gave the frozen netlist again, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - r07
+     - r08
+   * - Placement
+     - setup, cells
+     - +24.0 ps, 69,729
+     - +65.5 ps, 69,681 (SLVT 3.6%)
+   * - Clock tree
+     - setup, hold buffers
+     - +1.7 ps, 1,819
+     - +0.2 ps, 1,665
+   * - Global route
+     - overflow, M2, setup, hold
+     - 0, 51.1%, +0.1 ps, +5.0 ps
+     - 0, 51.2%, +2.6 ps, +5.0 ps
+   * - Detailed route
+     - markers after passes 1 to 5
+     - 29,133 / 5,100 / 3,837 / 183 / 16, then 6
+     - 29,836 / 4,646 / 3,454 / 103 / 0
+   * - Detailed route
+     - time
+     - 1 h 35 min on 12 threads
+     - 2 h 4 min on 10 threads, beside the helpers' runs
+
+The grid costs routing little: at global route M5 rose from 7.4% to 10.5% and M6 from 9.4% to 10.4%
+against placement's estimate, and M7 carries 1.0%. Detailed routing ended with no marker, so the six
+SRAM markers of r06 and r07 are gone.
+
+The port registers moved between the tree and global routing by far more than in r07. The free-running
+island came 45 to 51 ps early at SS while it stayed 5 to 10 ps early at FF, and 60 port registers
+stood outside the 30 ps window at SS:
+
+.. code-block:: text
+
+   cts: clk slow: mean 553.0 ps, 619 port registers, worst -18.9 ps at u_ingest.wn_page_q[11]$_DFF_P_/CLK
+   cts: clk fast: mean 308.5 ps, 619 port registers, worst +24.0 ps at u_core_reset.port_q$_DFF_P_/CLK
+   grt: clk slow: mean 593.6 ps, 619 port registers, worst -50.9 ps at u_ingest.wn_page_q[24]$_DFF_P_/CLK
+   grt: clk fast: mean 329.7 ps, 619 port registers, worst +16.7 ps at u_core_reset.port_q$_DFF_P_/CLK
+
+The mean rose by 40 ps at SS on the global routes while the island, whose branch is a chain of
+BUFx12 delay buffers, rose by 8 ps. The ECO stage therefore begins its repair round with a balance
+of the port registers on the extraction (flow/jackdaw_prc/eco_balance.tcl). On the global-route
+database it added one chain buffer above the island (50.9 to 29.9 ps) and buffers ahead of three of
+its leaves, and left 29.5 ps at FF at u_core_reset.port_q, the register that the tree stage hung on
+a trunk net. That register reads -36.1 ps at SS and +16.7 ps at FF, so no delay centres it at both
+corners. The ECO stage (one repair round) was started on r08's routed database at the end of this
+session and had not finished, so r08 has no sign-off yet.
+
+.. image:: ../doc/images/jackdaw_prc_r08_route.png
+   :width: 600
 
 n01 and n02: the narrow revision to global routing
 --------------------------------------------------
