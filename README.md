@@ -32,7 +32,9 @@ models with the 10% derate, so it is an estimate.
 | SLVT share | at most 28% of cells | 1.03% of the final cells | r07 |
 | Global-route overflow | none | 0 (M2 51.1%, M3 39.3%) | r07 |
 | Detailed routing, DRC, LVS | clean | router: 6 markers left at stacked SRAM pins; sign-off's rule check, DRC deck and GDS comparison fail (see `signoff/pending`) | r07 |
+| Detailed routing | clean | 0 router markers after five passes (gap between stacked SRAMs) | r08 routed database |
 | Static IR drop | 2% per rail | 4.76% VDD, 6.28% VSS, at SRAMs (estimate) | r07 sign-off |
+| Static IR drop, SRAMs alone | about 1.5% by design | 1.17% VDD, 0.76% VSS with the SRAM grid (analyze_power_grid on the grid-stage database, estimate) | r08 |
 | Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r07 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.82% (1.31 of 19.20 mW at SS, with the SPEF of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r07 final database |
 | Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +0.9 ps, hold +5.0 ps, no overflow after global route (estimates); not routed | n02 |
@@ -47,10 +49,18 @@ The design is not signed off. `make` builds every stage to the GDS and the hand-
 whole sign-off has run on r07's final database in both modes: 14 checks pass (design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, goals,
 faults), and routing, drc, lvs, slack, clocks, electrical and ir stand open in `signoff/pending` with
-their figures and causes. Setup meets at SS and the port registers meet their 30 ps window; hold
-misses by 3.1 ps on three input paths, the static drop at the SRAMs is three times its limit, and
-the layout's rule checks fail in ways that the router does not report. The next floorplan needs a
-gap between the stacked page-buffer SRAMs and a stronger grid at the macros.
+their figures and causes.
+
+Run r08 carries the fixes whose causes r07's sign-off showed, and has reached the routed database
+with no router marker. The rule failures of r07's final database came from its ECO stage, whose
+extraction dropped the router's patches (r07's routed database, filled and streamed without that
+stage, had only the six SRAM markers and 26 M6 width markers). The stacked SRAMs now stand 1.08 um
+apart, the west M6 pins are 32 nm wide, and each SRAM has a grid of its own (estimated drop 1.17% VDD
+and 0.76% VSS with the SRAMs alone). The ECO stage now extracts in a session of its own and runs one
+repair round: a port-register balance on the extraction (global routing put the island's port
+registers up to 50.9 ps early at SS in r08), then slew, clock-slew and hold repair and an incremental
+detailed route. That round and r08's sign-off had not run when this state was committed, so every
+sign-off figure in the table is still r07's.
 
 `flow/lib/route.tcl` stops detailed routing after twenty passes; r07 reached its last six markers
 at the fifth. The stages took about 2 hours 35 minutes in r07 from synthesis to the final database on this
