@@ -84,8 +84,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        accumulator (eight entries, to cover the credit round trip of the pipelined lanes).
      - ``+test=backpressure`` on incompressible pages, placed timing without a stall path across
        the block
-     - Bench passes. No stall path in placed timing (r03) or after the tree and global routing
-       (r05, setup +1.0 ps). Routed timing not run yet.
+     - Bench passes. No stall path in placed timing (r03), after the tree and global routing
+       (r05, setup +1.0 ps), or in sign-off's setup on r07's final database (+11.0 ps worst).
    * - 8
      - Moderate
      - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
@@ -122,7 +122,11 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        sign-off clocks check finds every port register within 29.4 ps of the mean at every corner,
        but the register that the step moved onto the trunk net, ``u_core_reset.port_q``, has a
        121.6 ps clock slew at typical against 60 ps, and three port registers that it delayed miss
-       hold from their inputs by up to 3.1 ps at FF (signoff/pending).
+       hold from their inputs by up to 3.1 ps at FF (signoff/pending). In r08 global routing put
+       the island's port registers up to 50.9 ps early at SS on its estimates, while the ECO
+       stage's extraction of the routed database found every port register within 20.3 ps; the
+       ECO now balances the port registers on that extraction before its repairs. Not yet judged by
+       sign-off on r08.
    * - 12
      - Serious
      - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a
@@ -132,9 +136,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        as an estimate. SLVT is kept out of flops, clock gates and clock buffers, and leakage is
        budgeted.
      - Idle-ratio script on both outlines, from ``+test=workload`` and ``+test=idle``
-     - Base only, not yet on a final database: 6.24% on the r05 global-route database after a
-       trial of the leakage ECO, with macros at 1.60 mW idle and 33.3 mW under load reported beside
-       it (estimates). The narrow outline has not run.
+     - Base only: 6.82% on r07's final database with its SPEF (1.31 of 19.20 mW at SS), with
+       macros at 1.60 mW idle and 33.3 mW under load reported beside it (estimates). The narrow
+       revision has not reached a final database.
    * - 13
      - Moderate
      - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core
@@ -188,7 +192,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - ``out_ready`` enables the page-out register and its skid mux directly. Its fan-out is
        budgeted in the about 600 ps left after the 450 ps input delay.
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
-     - Bench passes, out_ready paths meet at placement (r03), clock-tree run planned
+     - Bench passes. ``out_ready`` paths meet at placement (r03) and on r07's final database,
+       where sign-off's setup passes at SS (+11.0 ps worst, not on these paths).
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,
