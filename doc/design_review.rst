@@ -193,7 +193,7 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        budgeted in the about 600 ps left after the 450 ps input delay.
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
      - Bench passes. ``out_ready`` paths meet at placement (r03) and on r07's final database,
-       where sign-off's setup passes at SS (+11.0 ps worst, not on these paths).
+       where sign-off's setup passes at SS on every path (+11.0 ps worst).
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,
