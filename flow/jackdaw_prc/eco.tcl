@@ -17,6 +17,36 @@ proc run_step {script log settings} {
     puts "eco: $log took [expr {([clock seconds] - $start + 30) / 60}] min"
 }
 
+# Route one round's changes
+# An incremental detailed route can stop with DRT-1231 on a pin without an access point, also on a net
+# that the round did not touch. The next attempt removes those nets' wires as well, up to three attempts.
+proc route_changes {round} {
+    global out_dir
+    set pins {}
+    for {set attempt 1} {1} {incr attempt} {
+        set log eco_route_$round[expr {$attempt > 1 ? "_$attempt" : ""}]
+        set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb \
+            ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb ECO_DESTROY_PINS $pins]
+        if {![catch {run_step eco_route $log $settings} message]} {
+            return
+        }
+        set channel [open $out_dir/logs/$log.log]
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        set new {}
+        foreach {match pin} $found {
+            if {[lsearch -exact $pins $pin] < 0} {
+                lappend new $pin
+            }
+        }
+        if {$new eq "" || $attempt >= 3} {
+            error "eco: detailed routing of round $round failed: $message"
+        }
+        puts "eco: routing attempt $attempt stopped on pins without access: $new"
+        lappend pins {*}$new
+    }
+}
+
 # Repair and route until every target is met or the rounds run out
 # Round 0 swaps the flavours first, so that the repairs see them. Each round extracts its database,
 # repairs on that extraction, and routes the changes.
@@ -37,8 +67,7 @@ for {set round 0} {1} {incr round} {
     if {$status ne "repaired"} {
         break
     }
-    run_step eco_route eco_route_$round [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb \
-        ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb]
+    route_changes $round
     set database $out_dir/eco_[expr {$round + 1}].odb
 }
 if {$status eq "clean"} {
