@@ -7,7 +7,10 @@ THREADS ?= 8
 	idle-ratio-fault slvt-share slvt-share-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
 	check-floorplan-narrow
 
-all: final views
+# both revisions' final databases and views
+all:
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc final views
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc_narrow final views
 
 # reference model and vectors
 model:
@@ -28,15 +31,15 @@ four-state:
 
 # scan shift through every chain of the final netlist, and its two planted faults
 scan-shift: $(FLOW_OUT)/final.odb
-	bash scripts/scan_shift.sh $(FLOW_OUT)/final.odb $(FLOW_OUT)/reports/scan_chains.txt
+	SCAN_SHIFT_OUT=$(FLOW_OUT)/scan_shift bash scripts/scan_shift.sh $(FLOW_OUT)/final.odb $(FLOW_OUT)/reports/scan_chains.txt
 
 scan-shift-fault: $(FLOW_OUT)/final.odb
 	@for fault in cut swap; do \
-		bash scripts/scan_shift.sh --fault $$fault $(FLOW_OUT)/final.odb $(FLOW_OUT)/reports/scan_chains.txt \
-			| tee build/scan_shift_$$fault.txt; \
-		if grep -q '^scan_shift: trace failed' build/scan_shift_$$fault.txt \
-			&& grep -q '^scan_shift: shift failed' build/scan_shift_$$fault.txt \
-			&& grep -q '^SCANSHIFT FAIL' build/scan_shift_$$fault.txt; then \
+		SCAN_SHIFT_OUT=$(FLOW_OUT)/scan_shift_$$fault bash scripts/scan_shift.sh --fault $$fault $(FLOW_OUT)/final.odb \
+			$(FLOW_OUT)/reports/scan_chains.txt | tee $(FLOW_OUT)/scan_shift_$$fault.txt; \
+		if grep -q '^scan_shift: trace failed' $(FLOW_OUT)/scan_shift_$$fault.txt \
+			&& grep -q '^scan_shift: shift failed' $(FLOW_OUT)/scan_shift_$$fault.txt \
+			&& grep -q '^SCANSHIFT FAIL' $(FLOW_OUT)/scan_shift_$$fault.txt; then \
 			echo "scan-shift-fault: $$fault fault caught"; \
 		else \
 			echo "scan-shift-fault: $$fault fault NOT caught"; \
@@ -46,23 +49,24 @@ scan-shift-fault: $(FLOW_OUT)/final.odb
 
 # idle over workload standard-cell power at SS on the final netlist
 idle-ratio: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/$(FLOW_BLOCK).spef
-	bash scripts/idle_ratio.sh --db $(FLOW_OUT)/final.odb --spef $(VIEWS_OUT)/$(FLOW_BLOCK).spef
+	bash scripts/idle_ratio.sh --db $(FLOW_OUT)/final.odb --spef $(VIEWS_OUT)/$(FLOW_BLOCK).spef --out $(FLOW_OUT)/idle_ratio
 
 idle-ratio-fault: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/$(FLOW_BLOCK).spef
 	bash scripts/idle_ratio.sh --db $(FLOW_OUT)/final.odb --spef $(VIEWS_OUT)/$(FLOW_BLOCK).spef --fault clock \
-		> build/idle_ratio_fault.log 2>&1 || true
-	cat build/idle_ratio_fault.log
-	grep -q '^IDLERATIO FAIL ratio=' build/idle_ratio_fault.log
+		--out $(FLOW_OUT)/idle_ratio_fault > $(FLOW_OUT)/idle_ratio_fault.log 2>&1 || true
+	cat $(FLOW_OUT)/idle_ratio_fault.log
+	grep -q '^IDLERATIO FAIL ratio=' $(FLOW_OUT)/idle_ratio_fault.log
 	@echo "idle-ratio-fault: the check failed with every clock gate held open in the idle run, as it must"
 
 # SLVT share of the final cells
 slvt-share: $(FLOW_OUT)/final.odb
-	$(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
+	SLVT_DB=$(FLOW_OUT)/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
 
 slvt-share-fault: $(FLOW_OUT)/final.odb
-	SLVT_FAULT=swap $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl > build/slvt_share_fault.log 2>&1 || true
-	cat build/slvt_share_fault.log
-	grep -q '^SLVT FAIL [0-9.]*% over' build/slvt_share_fault.log
+	SLVT_DB=$(FLOW_OUT)/final.odb SLVT_FAULT=swap $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl \
+		> $(FLOW_OUT)/slvt_share_fault.log 2>&1 || true
+	cat $(FLOW_OUT)/slvt_share_fault.log
+	grep -q '^SLVT FAIL [0-9.]*% over' $(FLOW_OUT)/slvt_share_fault.log
 	@echo "slvt-share-fault: the check failed with every RVT cell swapped to SLVT, as it must"
 
 # narrow revision's pins and macros against the base's, on both revisions' PINS_STAGE databases
@@ -107,23 +111,36 @@ congestion-map: $(FLOW_OUT)/route.odb
 	CONGESTION_DB=$(FLOW_OUT)/route.odb $(OPENROAD) -no_init -no_splash -exit scripts/congestion_shapes.tcl
 	python3 scripts/congestion_map.py $(FLOW_OUT)/route.congestion.txt $(FLOW_OUT)/images/route.congestion.png
 
-# the project's own checks, each run even when another fails; the pin comparison builds the narrow
-# revision to its final database
+# the project's own checks on one revision, each run even when another fails
+# The base's list holds the planted faults and the pin comparison, which builds the revision to its
+# final database; the revision runs the checks of its own layout.
+own_checks_jackdaw_prc := four-state check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
+	slvt-share-fault check-floorplan-fault views-check-fault netlist-check-fault compare-pins compare-pins-fault
+own_checks_jackdaw_prc_narrow := check-floorplan scan-shift idle-ratio slvt-share views-check
+
 own-checks: $(FLOW_OUT)/final.odb views
 	@status=0; \
-	for target in four-state check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
-		slvt-share-fault check-floorplan-fault views-check-fault check-floorplan-narrow compare-pins compare-pins-fault \
-		netlist-check-fault; do \
-		echo "own-checks: $$target"; \
-		$(MAKE) --no-print-directory $$target PINS_STAGE=final || { echo "own-checks: $$target FAILED"; status=1; }; \
+	for target in $(own_checks_$(FLOW_BLOCK)); do \
+		echo "own-checks: $(FLOW_BLOCK) $$target"; \
+		$(MAKE) --no-print-directory FLOW_BLOCK=$(FLOW_BLOCK) $$target PINS_STAGE=final \
+			|| { echo "own-checks: $(FLOW_BLOCK) $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
-# every result from the checkout, the whole sign-off, then the own checks
-signoff: $(FLOW_OUT)/final.odb views
-	signoff run signoff/jackdaw_prc.toml -j $(THREADS) --out build/signoff/jackdaw_prc; \
-	status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+# every result from the checkout, both revisions' whole sign-off, then the own checks on each
+signoff_blocks := jackdaw_prc jackdaw_prc_narrow
+
+signoff:
+	@status=0; \
+	for block in $(signoff_blocks); do \
+		$(MAKE) --no-print-directory FLOW_BLOCK=$$block final views || { echo "signoff: $$block not built"; status=1; }; \
+	done; \
+	for block in $(signoff_blocks); do \
+		signoff run signoff/$$block.toml -j $(THREADS) --out build/signoff/$$block || status=1; \
+	done; \
+	for block in $(signoff_blocks); do \
+		$(MAKE) --no-print-directory FLOW_BLOCK=$$block own-checks || status=1; \
+	done; \
 	exit $$status
 
 ci:

@@ -94,25 +94,85 @@ from the flow has the chains.
 Outlines
 --------
 
-The base outline ``jackdaw_prc`` is about 176 x 110 um, sized again from the first synthesis. The
-narrow revision ``jackdaw_prc_narrow`` has the same netlist, the same height and about 163 um of
-width, for a larger write-path compressor on the east. Its north, south and west pins are at the
-same positions as in the base, and its east pins keep their order and their y positions and move
-with the edge. You can therefore swap the two revisions without rerouting anything but the east
-interface. The floorplan check script proves the pin positions.
+Both revisions hold the same frozen netlist (the narrow revision's flow takes the base's synthesized
+netlist and stops unless its sha256 matches) and the same cell name, ``jackdaw_prc``. Only the
+outline, the east pins and the placement differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Die area
+     - Starting utilization
+   * - ``jackdaw_prc`` (base)
+     - 208.44 x 131.76
+     - 204.12 x 127.44
+     - 27,464 um2
+     - 51%
+   * - ``jackdaw_prc_narrow``
+     - 192.78 x 131.76
+     - 188.46 x 127.44
+     - 25,401 um2
+     - 55%
+
+The narrow revision gives up a strip of 15.66 um on the east, for a larger write-path compressor.
+The twelve SRAMs stand in the same places in both.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - West
+     - 287: page-in (``in_*``, ``in_ready``)
+     - M6, 32 nm across
+     - the whole edge, in bus and bit order from the south
+   * - East
+     - 260: page-out (``out_*``, ``out_ready``)
+     - M4
+     - the whole edge, in bus and bit order from the south
+   * - North
+     - 29: write notices (``wn_*``)
+     - M5
+     - 40% to 62% of the base's die width from the west corner
+   * - South
+     - 102: APB, clocks, resets, scan
+     - M5
+     - from 30% of the base's die width
+
+The west, north and south pins of the narrow revision have the base's names, layers and rectangles;
+its east pins are in the base's order, each at the base's y, on its own east edge. The pin
+comparison (``make compare-pins``) reads both revisions' databases and fails on any other
+difference. You can therefore swap the revisions without rerouting anything but the east interface.
+
+Supplies
+--------
+
+``VDD`` (0.7 V nominal) and ``VSS`` are pins on M9, the block's top straps (1.6 um wide, one pair
+every 10.8 um), which the controller's grid joins from above. M1 and M2 rails, M5 and M6 straps and
+M7 straps under the M9 straps carry the supplies down; each SRAM has its own M5 to M7 grid on its M4
+supply pins. The specification's static drop limit of 2% per rail is the block's alone, with its
+supplies taken at every M9 strap, so the controller's grid needs its own share of drop.
 
 Hand-off views
 --------------
 
-``make views`` builds these views of the base outline in ``build/jackdaw_prc/views/`` from the
-final database, each from the repository and the installed tools. The narrow revision's views follow
-once its outline has run.
+``make`` builds the final database and these views for both revisions, each from the repository and
+the installed tools, in ``build/jackdaw_prc/views/`` and ``build/jackdaw_prc_narrow/views/``. The
+files take the revision's name; the cell inside is ``jackdaw_prc`` in both.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File (base; the narrow revision's begin with ``jackdaw_prc_narrow``)
      - Use
    * - GDS
      - ``jackdaw_prc.gds``
@@ -129,7 +189,7 @@ once its outline has run.
      - Gate-level netlist with scan, without taps, fillers and decaps
    * - SPEF
      - ``jackdaw_prc.spef``
-     - Extracted parasitics. The kit has one rule set, so one SPEF serves every corner.
+     - Extracted parasitics. The kit has one extraction rule set, so one SPEF serves every corner.
    * - SDC
      - ``jackdaw_prc_func.sdc``, ``jackdaw_prc_shift.sdc``
      - Constraints of each mode as read on the final database
@@ -141,6 +201,10 @@ block with propagated clocks. The written SDC files give the port delays against
 pin (the ``-reference_pin`` of the mean arrival), so they serve with the netlist and SPEF, not with
 the abstract alone. There is a timing model for the ``func`` mode only.
 
-The SRAM macros have typical-only timing and placeholder power, so every timing and power figure
-that rests on them is an estimate, and the timing carries a 10% derate on them. The static IR drop
-of 2% per rail applies to the block alone, and the controller's own grid needs its own share.
+Estimates
+---------
+
+The SRAM macros have typical-only timing and placeholder power. Every timing figure on a path
+through an SRAM, every power figure that counts them, the static drop (which sign-off takes from
+their Liberty power plus a fixed amount) and the idle ratio's macro power beside the standard cells
+are therefore estimates, and the timing carries a 10% derate on the SRAMs at every corner.

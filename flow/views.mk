@@ -49,11 +49,11 @@ $(views_constraints): $(views_name)_%.sdc: $(FLOW_OUT)/views_sdc.hash $(views_na
 # Load the timing models in OpenSTA and compare their corners
 views-check: $(views_libraries)
 	@mkdir -p $(FLOW_OUT)/reports
-	set -o pipefail; VIEW_DESIGN=$(FLOW_BLOCK) VIEW_DIR=$(VIEWS_OUT) VIEW_CORNERS="$(views_corners)" \
+	set -o pipefail; VIEW_DESIGN=$(FLOW_BLOCK) VIEW_CELL=jackdaw_prc VIEW_DIR=$(VIEWS_OUT) VIEW_CORNERS="$(views_corners)" \
 		$(STA) -no_init -no_splash -exit flow/lib/views_check.tcl | tee $(FLOW_OUT)/reports/views_check.txt
 
 # Show the view check failing with the corners in the wrong order
 views-check-fault: $(views_libraries)
-	! VIEW_DESIGN=$(FLOW_BLOCK) VIEW_DIR=$(VIEWS_OUT) VIEW_CORNERS="slow typical fast" \
+	! VIEW_DESIGN=$(FLOW_BLOCK) VIEW_CELL=jackdaw_prc VIEW_DIR=$(VIEWS_OUT) VIEW_CORNERS="slow typical fast" \
 		$(STA) -no_init -no_splash -exit flow/lib/views_check.tcl
 	@echo "views-check-fault: the check failed on the slow view taken for the fast one, as it must"

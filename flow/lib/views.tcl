@@ -4,7 +4,8 @@ source flow/lib/common.tcl
 
 set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
-set spef $view_dir/$design_name.spef
+# Files take the revision's name (block_name), and the cell keeps the block's (design_name) in both revisions
+set spef $view_dir/$block_name.spef
 set report_dir [file join [file dirname $view_dir] reports]
 set corner_flavour(typical) TT
 file mkdir $view_dir $report_dir
@@ -37,7 +38,7 @@ read_db $database
 switch $view {
     lef {
         # Write the abstract with every occupied layer obstructed
-        set full_abstract $view_dir/$design_name.full.lef
+        set full_abstract $view_dir/$block_name.full.lef
         write_abstract_lef -bloat_occupied_layers $full_abstract
         set file [open $full_abstract]
         set lines [split [read $file] \n]
@@ -87,7 +88,7 @@ switch $view {
         }
 
         # Write the trimmed abstract
-        set lef $view_dir/$design_name.lef
+        set lef $view_dir/$block_name.lef
         set file [open $lef w]
         puts -nonewline $file $text
         close $file
@@ -97,7 +98,7 @@ switch $view {
     netlist {
         # Write the netlist without fill and tap cells
         # The layout carries the physical cells, and the parent's timing and equivalence runs need only the logic.
-        set netlist $view_dir/$design_name.v
+        set netlist $view_dir/$block_name.v
         write_verilog -remove_cells [concat $fill_cells $tap_cell] $netlist
         finish_view $netlist
     }
@@ -174,8 +175,8 @@ switch $view {
         }
 
         # Write the timing model
-        set library $view_dir/${design_name}_$corner.lib
-        write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $library
+        set library $view_dir/${block_name}_$corner.lib
+        write_timing_model -library_name ${block_name}_$corner -cell_name $design_name $library
         finish_view $library
     }
 
@@ -193,7 +194,7 @@ switch $view {
         if {$tree_built} {
             set_propagated_clock [all_clocks]
         }
-        set constraints $view_dir/${design_name}_$mode.sdc
+        set constraints $view_dir/${block_name}_$mode.sdc
         write_sdc -no_timestamp $constraints
         finish_view $constraints
     }

@@ -1,6 +1,8 @@
 # Liberty view check
 
-set design_name $::env(VIEW_DESIGN)
+# VIEW_DESIGN names the revision's files, VIEW_CELL the block's cell (the same in both revisions)
+set view_name $::env(VIEW_DESIGN)
+set design_name $::env(VIEW_CELL)
 set view_dir $::env(VIEW_DIR)
 set corners $::env(VIEW_CORNERS)
 
@@ -15,7 +17,7 @@ close $file
 # Read each view as a corner of its own
 define_corners {*}$corners
 foreach corner $corners {
-    set library $view_dir/${design_name}_$corner.lib
+    set library $view_dir/${view_name}_$corner.lib
     if {![file isfile $library] || [file size $library] == 0} {
         error "views: $library is missing or empty"
     }
