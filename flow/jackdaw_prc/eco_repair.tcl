@@ -85,8 +85,15 @@ proc worst_slack {corner side} {
 }
 
 # Read the extraction again after the balance step's trials on estimates
+# Once estimate_parasitics has run, every database edit (a swapped master, a moved pin) marks its net
+# for the estimator, and the next resizer command (insert_buffer, repair_timing) stops with EST-0104
+# while any net is marked. A fresh estimate clears the marks; the extraction read over it then serves
+# every net that it holds, and a net that the edits made keeps its placement estimate. (A scratch run
+# of this session on r09's global-route database stopped with EST-0104 at the first clock buffer after
+# the balance had edited the tree.)
 proc eco_restore_parasitics {} {
     global corners
+    estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
@@ -259,6 +266,7 @@ proc strengthen_drivers {pins kind} {
     }
     set upsized 0
     set buffered 0
+    set unsized [dict create]
     dict for {key names} $loads {
         set inst [[ord::get_db_block] findInst $key]
         set larger [expr {$inst eq "NULL" ? "" : [larger_master [[$inst getMaster] getName]]}]
@@ -267,6 +275,13 @@ proc strengthen_drivers {pins kind} {
             incr upsized
             continue
         }
+        dict set unsized $key $names
+    }
+    # Swaps are database edits, so the estimator is settled before the resizer inserts a buffer
+    if {$upsized > 0} {
+        eco_restore_parasitics
+    }
+    dict for {key names} $unsized {
         if {$names eq ""} {
             puts "eco: $kind slew at $key left, no larger cell"
             continue
