@@ -19,32 +19,23 @@ proc run_step {script log settings} {
 
 # Route one round's changes
 # An incremental detailed route can stop with DRT-1231 on a pin without an access point, also on a net
-# that the round did not touch. The next attempt removes those nets' wires as well, up to three attempts.
+# that the round did not touch: r09's first ECO route stopped so in its third pass, and again on another
+# untouched pin after that pin's net had lost its wire. The second attempt therefore routes every net
+# again from its guide, as the main routing stage does.
 proc route_changes {round} {
     global out_dir
-    set pins {}
-    for {set attempt 1} {1} {incr attempt} {
-        set log eco_route_$round[expr {$attempt > 1 ? "_$attempt" : ""}]
-        set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb \
-            ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb ECO_DESTROY_PINS $pins]
-        if {![catch {run_step eco_route $log $settings} message]} {
-            return
-        }
-        set channel [open $out_dir/logs/$log.log]
-        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-        close $channel
-        set new {}
-        foreach {match pin} $found {
-            if {[lsearch -exact $pins $pin] < 0} {
-                lappend new $pin
-            }
-        }
-        if {$new eq "" || $attempt >= 3} {
-            error "eco: detailed routing of round $round failed: $message"
-        }
-        puts "eco: routing attempt $attempt stopped on pins without access: $new"
-        lappend pins {*}$new
+    set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb]
+    if {![catch {run_step eco_route eco_route_$round [dict merge $settings {ECO_DESTROY_ALL 0}]} message]} {
+        return
     }
+    set channel [open $out_dir/logs/eco_route_$round.log]
+    set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
+    close $channel
+    if {!$stopped} {
+        error "eco: detailed routing of round $round failed: $message"
+    }
+    puts "eco: routing stopped on $pin without an access point; every net is routed again from its guide"
+    run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
 }
 
 # Repair and route until every target is met or the rounds run out

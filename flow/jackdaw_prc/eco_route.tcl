@@ -11,24 +11,19 @@ source flow/lib/common.tcl
 read_db $::env(ECO_DATABASE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Remove the wires of the nets on pins that an earlier attempt found without an access point
-# (DRT-1231 can name a pin on an untouched net; with its wire gone the router reaches it afresh).
+# Remove every signal wire when asked, and route the whole block from the guides
+# (the second attempt after an incremental route stopped on a pin without an access point)
 set block [ord::get_db_block]
 set destroyed 0
-if {[info exists ::env(ECO_DESTROY_PINS)]} {
-    foreach name $::env(ECO_DESTROY_PINS) {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-            puts "eco: pin $name not found"
-            exit 1
-        }
-        if {[set wire [$net getWire]] ne "NULL"} {
+if {$::env(ECO_DESTROY_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
         }
     }
 }
-puts "eco: $destroyed wires removed on pins without access"
+puts "eco: $destroyed wires removed for a full route"
 set report $::env(ECO_OUTPUT).drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
