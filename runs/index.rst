@@ -112,6 +112,24 @@ models and is an estimate until the sign-off extraction.
      - 0
      - not routed
      - 69,648 placed, 15,012 um2 after global route
+   * - r09
+     - 58a9155, r08's flow with the ECO fixes of this record (flow of ead7d6f)
+     - final, whole sign-off
+     - +8.0 (sign-off)
+     - 0
+     - +1.5 at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean on the windows judged
+     - 74,695 placed, 10,899 um2 of cells (57.8%)
+   * - n03
+     - 58a9155, narrow revision, flow of 4d71758
+     - detailed route, stopped in its second pass
+     - +11.4 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 32,436 router markers after the first pass
+     - 69,554 placed, 15,042 um2 after global route
 
 r01: first placements at D = 24
 -------------------------------
@@ -693,4 +711,107 @@ stand 1.056 um apart where 1.08 is set, because the macro placer moves every sec
 onto the M4 pin grid. The base's floorplan gives the same gap. Detailed routing was not started.
 
 .. image:: ../doc/images/jackdaw_prc_narrow_place.png
+   :width: 600
+
+r09: r08's flow on a new machine, with the ECO stage mended
+------------------------------------------------------------
+
+This run rebuilt everything from the checkout on a new machine, `make final views FLOW_THREADS=10`
+(the ECO's last steps by hand, see below). Synthesis gave the frozen netlist byte for byte, and every
+stage to detailed routing repeated r08's figures exactly: placement +65.5 ps and 69,681 cells, tree
++0.2 ps with 1,665 hold buffers, global route +2.6 ps with 136 hold buffers and no overflow (M2
+51.2%), detailed routing 29,836 / 4,646 / 3,454 / 103 / 0 markers. On this machine, with nothing
+beside it, synthesis took under a minute, placement 10 minutes, the tree 6, global routing 4 and
+detailed routing 62 (10 threads, peak 27.6 GB).
+
+The ECO stage needed three mends, each found on this run:
+
+- A scratch run of the repair session on the global-route database (with an estimated SPEF) stopped
+  with EST-0104 (inconsistent parasitics state) at the first clock buffer after the balance step had
+  edited the tree. Once estimate_parasitics has run, database edits mark their nets, and the resizer
+  refuses to start while a net is marked. Reading the extraction back now follows a fresh estimate,
+  and the slew repair settles between its upsizing and its buffers.
+- The ECO route kept the guides of wired nets cleared. On a scratch copy of the flow's gcd example
+  with 25 resized cells that left 5 markers after 20 passes (225 s) against 0 after 4 passes (29 s)
+  with the guides kept, so every net keeps its guide.
+- The incremental ECO route then stopped with DRT-1231 in its third pass on an untouched scan pin
+  (``u_code_bank[1].code_bits[190]`` SI), and once that pin's net had lost its wire, again in the
+  third pass on another (``u_packer.buffer_bits[3][10]`` SE). The second attempt now routes every net
+  again from its guide (58 minutes, 28,870 / 4,794 / 3,575 / 68 / 7 / 7 / 0 markers, peak 26.3 GB).
+  The third attempt of the earlier code was stopped, and that full route, round 1's extraction and
+  status and the renaming to ``eco.odb`` were run by hand with the settings that ``eco.tcl`` of
+  ead7d6f gives them; ``make final views`` then ran the final stage and the views.
+
+The repair round on the routed extraction (after the Vt swap, 16,242 cells stay RVT) and the status
+on the extraction of the routed result:
+
+.. code-block:: text
+
+   round 0, route.odb: slow setup 11.8 hold 19.9 slew misses 3 (worst 339.5), fast setup 274.4 hold -4.9,
+     typical setup 191.7 hold 9.5, port registers within 20.3 ps of the mean, clock-slew misses at typical 81 (worst 116.0)
+   clock slew, 7 drivers upsized; data slew, 1 buffer added; 17 hold buffers; 50 nets touched
+   round 1, eco_1.odb: slow setup 8.0 hold 8.3 slew misses 0, fast setup 274.2 hold -4.1 slew misses 0,
+     typical setup 195.2 hold 12.2, port registers within 30.7 ps of the mean, clock-slew misses at typical 2 (worst 62.9)
+
+The 81 clock pins over 60 ps hung on seven nets: 36 on ``clknet_6_42__leaf_clk_encode`` (a BUFx12 with
+56 sinks), 38 on four ``clk_classify`` leaves (BUFx8, 11 or 12 sinks), and 7 on two trunk nets of
+``clk_regs``, among them ``u_core_reset.port_q`` at 116 ps. The balance step tried one chain buffer
+out (38.8 ps, taken back; its take-back put a new buffer at the load, a flaw mended for the next run)
+and left the port registers as they were.
+
+The whole sign-off (``signoff run signoff/jackdaw_prc.toml --record``, both modes):
+
+.. code-block:: text
+
+   PASS  slack        (setup +8.0 ps at SS, hold +1.5 ps at FF, +15.4 ps at SS)
+   PASS  electrical, routing (0 rule items), lvs, ir (1.17% VDD, 0.90% VSS), drc (59 of 294 windows)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 62.913 ps (at most 60), u_core_reset.port_q$_DFF_P_/CLK; 1 of 12693 pins over
+         pass port_skew/func/SS/clk: 0.030745 ns (at most 0.05555), u_core_reset.port_q$_DFF_P_/CLK at 0.4913, mean 0.522
+   SIGNOFF FAIL jackdaw_prc (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, electrical; open: clocks
+
+The six failed checks failed only on their pending rows, under which nothing failed any more; the
+rows are removed. Every class of r07's sign-off but the clock-pin slew is therefore met on this
+database. ``u_core_reset.port_q`` misses the specification's clock-pin slew by 2.9 ps at TT, and it is
+30.7 ps early at SS, 0.7 ps outside the specification's 30 ps port window (sign-off's own port-skew
+bar, 5% of the period, passes). The register hangs on a trunk net of ``clk_regs`` since the tree
+stage's balance step moved it there; upsizing that net's driver brought it from 116 ps. SLVT share
+1.19% of the final cells; the scan shift passes on every chain of the final netlist.
+
+.. image:: ../doc/images/jackdaw_prc_r09_final.png
+   :width: 600
+
+n03: the narrow revision with r08's flow
+----------------------------------------
+
+``make grt FLOW_BLOCK=jackdaw_prc_narrow FLOW_THREADS=4`` from the same frozen netlist (sha256
+checked) and r09's scan order. Setup at placement +60.3 ps (69,554 cells, SLVT 3.6%), after the tree
++1.8 ps (1,636 hold buffers), after global routing +11.4 ps with hold +5.0 ps and 493 hold buffers,
+no overflow. The port registers of ``clk`` stood -50.9 ps (``u_ingest.in_ready``) at SS and +31.0 ps
+(``u_core_reset.port_q``) at FF from the mean on the global-route estimates; the ECO's balance is to
+answer that on the extraction. The figures differ from n02's, which ran the flow before the narrow
+merge.
+
+Global-route guides, by layer, against the base's r09 (the scripts of ``make congestion-map``, run by hand on the
+global-route databases, tiles of 2.28 um):
+
+.. code-block:: text
+
+   layer   narrow mean  p95    max   | base mean  p95    max
+   M2         33.9%   55.9%  69.6%   |   31.3%  55.4%  73.7%
+   M3         31.8%   54.2%  66.7%   |   27.3%  49.8%  65.3%
+   M4         24.5%   53.5%  69.2%   |   18.9%  50.0%  69.2%
+   M5         10.0%   38.1%  71.9%   |    6.2%  26.7%  68.1%
+   M6          9.6%   41.1%  67.2%   |    7.0%  36.7%  58.2%
+
+No tile overflows; the narrow revision carries more on every layer, most on M4 to M6 east of the
+count banks, where the encoder lanes and packer sit. Its worst setup paths at global route are
+``u_ingest.drop_aborted`` to ``u_sequencer.pages_aborted`` (+11.4 ps) and ``out_ready`` to
+``u_packer.out_data[0]`` (+12.4 ps), the page-out budget at the east edge.
+
+Detailed routing ran on five threads beside r09's sign-off: its first pass ended with 32,436 markers
+(the base's: 29,836) after 34 minutes, and the run was stopped in its second pass to give the memory
+(23.8 GB) to r10's ECO route. The revision has no routed database yet.
+
+.. image:: ../doc/images/jackdaw_prc_narrow_n03_grt_congestion.png
    :width: 600
