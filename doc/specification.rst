@@ -981,7 +981,8 @@ of the design.
        lane 0). They need new page content in the generator, which is not written yet.
    * - Seed 2: ``prc_sequencer`` window count loads 1 instead of 5, ``prc_packer`` ``gap_count != 0``
        stuck at 1, ``prc_ingest`` ``index_after`` with ``beat_valid`` inverted; seed 1:
-       ``prc_packer`` ``bypass`` stuck at 0
+       ``prc_packer`` ``bypass`` stuck at 0; the default draw of run r09's sign-off: ``prc_code_builder``
+       ``in_idle`` stuck at 0 in ``~in_idle`` (``bld_busy``)
      - Not analysed yet.
 
 Known weaknesses, found by reading the RTL and not yet answered by a test:
