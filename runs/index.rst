@@ -776,7 +776,13 @@ database. ``u_core_reset.port_q`` misses the specification's clock-pin slew by 2
 30.7 ps early at SS, 0.7 ps outside the specification's 30 ps port window (sign-off's own port-skew
 bar, 5% of the period, passes). The register hangs on a trunk net of ``clk_regs`` since the tree
 stage's balance step moved it there; upsizing that net's driver brought it from 116 ps. SLVT share
-1.19% of the final cells; the scan shift passes on every chain of the final netlist.
+1.19% of the final cells; the scan shift passes on every chain of the final netlist. The idle ratio
+(``make idle-ratio``, workload and an equally long idle run, SS, the SPEF view) is 6.63%: standard
+cells 1.273 of 19.207 mW (sequential 0.304 of 7.397, combinational 0.567 of 3.888, clock 0.402 of
+7.924), macros 1.602 and 33.322 mW beside it (estimates). The own checks' planted faults were seen to
+fail on r09's databases: the floorplan check on a moved pin, the view check on swapped corners, the
+SLVT share with every RVT cell swapped (92.84%), the netlist check on a resized inverter, and the scan
+shift on a cut chain and on a swapped pair of flops.
 
 .. image:: ../doc/images/jackdaw_prc_r09_final.png
    :width: 600

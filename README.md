@@ -34,7 +34,7 @@ models with the 10% derate, so it is an estimate.
 | Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (59 of 294 windows by the default seed) and GDS comparison pass | r09 sign-off |
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 0.90% VSS (estimate) | r09 sign-off |
 | Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r09 sign-off |
-| Idle power | at most 15% of full-load standard-cell power | 6.82% (1.31 of 19.20 mW at SS, with the SPEF of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r07 final database |
+| Idle power | at most 15% of full-load standard-cell power | 6.63% (1.27 of 19.21 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r09 final database |
 | Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +11.4 ps, hold +5.0 ps, no overflow after global route (estimates); detailed routing stopped after its first pass (32,436 markers) | n03 |
 
 ## Status
@@ -59,7 +59,7 @@ without an access point (DRT-1231) the ECO routes every net again from its guide
 of r09 ran by hand with the settings of `eco.tcl`, as its record says.
 
 The DRC deck judges 59 of the die's 294 windows a run; further seeds are recorded in `runs/index.rst`.
-The idle ratio has not been measured on r09 (the table gives r07's). The narrow revision reached
+The narrow revision reached
 global routing (n03) and has no routed database or sign-off yet.
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
