@@ -784,6 +784,13 @@ fail on r09's databases: the floorplan check on a moved pin, the view check on s
 SLVT share with every RVT cell swapped (92.84%), the netlist check on a resized inverter, and the scan
 shift on a cut chain and on a swapped pair of flops.
 
+The DRC deck judges 59 of the die's 294 windows of 10 um a run. Besides the whole run's default draw,
+``signoff run ... --only drc --seed N`` ran for seeds 1 to 10 on r09's final GDS, each with its own
+``--out``: every one passed with no marker. A scratch reader of the window GDS files that each run
+writes (keyed by the extent of their V2 shapes, so two neighbouring windows can fall on one key) finds
+217 of the 294 windows judged at least once, so about a quarter of the die has not been judged by the
+deck on this database.
+
 .. image:: ../doc/images/jackdaw_prc_r09_final.png
    :width: 600
 

@@ -58,7 +58,7 @@ resizer command (EST-0104), every net keeps its guide in the ECO route, and afte
 without an access point (DRT-1231) the ECO routes every net again from its guide. The last ECO steps
 of r09 ran by hand with the settings of `eco.tcl`, as its record says.
 
-The DRC deck judges 59 of the die's 294 windows a run; further seeds are recorded in `runs/index.rst`.
+The DRC deck judges 59 of the die's 294 windows a run. The default draw and seeds 1 to 10 found no marker on r09's final GDS, and together judged about 217 of the 294 windows (record r09); the rest has not been judged on this database.
 The narrow revision reached
 global routing (n03) and has no routed database or sign-off yet.
 
