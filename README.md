@@ -31,7 +31,7 @@ models with the 10% derate, so it is an estimate.
 | Clock-pin slew | at most 60 ps at typical | 62.9 ps at `u_core_reset.port_q`, the one pin over (r07: 121.6 ps, 38 pins) | r09 sign-off |
 | SLVT share | at most 28% of cells | 1.19% of the final cells | r09 |
 | Global-route overflow | none | 0 (M2 51.2%) | r09 |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (59 of 294 windows by the default seed) and GDS comparison pass | r09 sign-off |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and seeds 1 to 10, about 217 of 294 windows) and GDS comparison pass | r09 sign-off |
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 0.90% VSS (estimate) | r09 sign-off |
 | Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r09 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.63% (1.27 of 19.21 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r09 final database |
