@@ -183,6 +183,27 @@ proc eco_take_out_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
+# Put a buffer that a trial took out back as it was: its name, place, orientation and nets
+# The trial's own nets are gone, so the output net is made again under its old name and rule.
+proc eco_restore_buffer {master_name name place load} {
+    lassign $place x y orient output_name input_name rule
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    $output setSigType CLOCK
+    if {$rule ne "NULL"} {
+        $output setNonDefaultRule $rule
+    }
+    $load disconnect
+    $load connect $output
+    [$inst findITerm A] connect [$block findNet $input_name]
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
 # Worst distance from the mean over some registers
 proc eco_port_worst_of {offsets pins} {
     set worst 0.0
@@ -249,11 +270,13 @@ proc eco_balance_chain {clock cells} {
         set master [[$driver getMaster] getName]
         set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
         set name [$driver getName]
+        set place [list {*}[$driver getLocation] [$driver getOrient] [$net getName] [[$input getNet] getName] \
+            [$net getNonDefaultRule]]
         eco_take_out_buffer $driver
         set after [eco_port_worst [eco_port_predicted $clock $cells]]
         puts [format "eco: %s: %s %s taken out gives %.1f ps" $clock $master $name [expr {$after * 1e12}]]
         if {$after >= $before} {
-            eco_insert_buffer $master $load
+            eco_restore_buffer $master $name $place $load
             return 0
         }
         return 1
@@ -410,4 +433,107 @@ proc eco_balance_ports {} {
         eco_balance_leaves $clock $cells
         eco_restore_parasitics
     }
+}
+
+# Move each register that misses the clock slew target on a trunk net onto a leaf below that trunk
+# The tree stage's balance hangs a late port register on the net above its leaf, and that net's long wire
+# gave r09's u_core_reset.port_q 116 ps of slew at TT (limit 60) on the routed extraction; upsizing the
+# net's driver left 62.9 ps at sign-off, with the register 30.7 ps early at SS. The register takes one of the four
+# nearest leaves below the trunk: a port register the one that keeps it nearest the mean on the
+# estimates, and only within the port window, any other the nearest. A net with more than four sinks
+# besides buffers is left to the driver upsizing.
+proc eco_move_trunk_slew_pins {pins} {
+    global eco_port_base eco_port_estimate port_window
+    set cells [eco_port_cells]
+    set moved 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[llength [eco_leaves_below $net 0]]} {
+            continue
+        }
+        # A net that clocks many registers besides its buffers is a leaf of its own: its driver grows instead
+        set sinks 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 4} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest {}
+        foreach leaf [eco_leaves_below $net 4] {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+        }
+        set leaves [lmap entry [lrange [lsort -integer -index 0 $nearest] 0 3] {lindex $entry 1}]
+        if {![llength $leaves]} {
+            puts "eco: clock slew at $name left, no leaf below [$net getName]"
+            continue
+        }
+        set best [lindex $leaves 0]
+        if {[dict exists $cells [get_full_name [$pin instance]]]} {
+            set eco_port_base [eco_port_offsets clk $cells]
+            estimate_parasitics -placement
+            set eco_port_estimate [eco_port_offsets clk $cells]
+            set best_worst inf
+            foreach leaf $leaves {
+                $iterm disconnect
+                $iterm connect $leaf
+                set worst [eco_port_worst_of [eco_port_predicted clk $cells] [list $pin]]
+                if {$worst < $best_worst} {
+                    set best $leaf
+                    set best_worst $worst
+                }
+                $iterm disconnect
+                $iterm connect $net
+            }
+            if {$best_worst > $port_window} {
+                # A buffer of its own beside the register takes the trunk's wire off its clock pin
+                set own_best ""
+                foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+                    set buffer [eco_insert_buffer $master $iterm]
+                    set worst [eco_port_worst_of [eco_port_predicted clk $cells] [list $pin]]
+                    eco_take_out_buffer $buffer
+                    if {$worst < $best_worst} {
+                        set own_best $master
+                        set best_worst $worst
+                    }
+                }
+                if {$own_best ne "" && $best_worst <= $port_window} {
+                    eco_insert_buffer $own_best $iterm
+                    eco_restore_parasitics
+                    puts [format "eco: clk: port register %s gets a %s of its own on the trunk net %s, %.1f ps from the mean on estimates" \
+                        $name $own_best [$net getName] [expr {$best_worst * 1e12}]]
+                    incr moved
+                    continue
+                }
+                eco_restore_parasitics
+                puts [format "eco: clk: port register %s stays on the trunk net %s, no leaf or own buffer keeps it within %.1f ps (best %.1f)" \
+                    $name [$net getName] [expr {$port_window * 1e12}] [expr {$best_worst * 1e12}]]
+                continue
+            }
+            eco_restore_parasitics
+            puts [format "eco: clk: port register %s moves from the trunk net %s to the leaf %s, %.1f ps from the mean on estimates" \
+                $name [$net getName] [$best getName] [expr {$best_worst * 1e12}]]
+        } else {
+            puts "eco: clk: $name moves from the trunk net [$net getName] to the nearest leaf [$best getName]"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    if {$moved > 0} {
+        eco_restore_parasitics
+    }
+    return $moved
 }

@@ -429,6 +429,7 @@ close $channel
 take_snapshot
 global_route -start_incremental
 eco_balance_ports
+eco_move_trunk_slew_pins [dict keys [clock_slew_misses $clock_slew_target]]
 strengthen_drivers [dict keys [clock_slew_misses $clock_slew_target]] clock
 set pins {}
 foreach corner $corners {
