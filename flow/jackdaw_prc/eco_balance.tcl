@@ -442,8 +442,11 @@ proc eco_balance_ports {} {
 # nearest leaves below the trunk: a port register the one that keeps it nearest the mean on the
 # estimates, and only within the port window, any other the nearest. A net with more than four sinks
 # besides buffers is left to the driver upsizing.
+# A move is kept within the specification's port window of 30 ps rather than the status margin of 27 ps:
+# in r10's first trial the best of them, a BUFx2 of its own for u_core_reset.port_q, predicted 28.4 ps.
+set eco_trunk_window 30e-12
 proc eco_move_trunk_slew_pins {pins} {
-    global eco_port_base eco_port_estimate port_window
+    global eco_port_base eco_port_estimate eco_trunk_window
     set cells [eco_port_cells]
     set moved 0
     foreach name $pins {
@@ -497,7 +500,7 @@ proc eco_move_trunk_slew_pins {pins} {
                 $iterm disconnect
                 $iterm connect $net
             }
-            if {$best_worst > $port_window} {
+            if {$best_worst > $eco_trunk_window} {
                 # A buffer of its own beside the register takes the trunk's wire off its clock pin
                 set own_best ""
                 foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
@@ -509,7 +512,7 @@ proc eco_move_trunk_slew_pins {pins} {
                         set best_worst $worst
                     }
                 }
-                if {$own_best ne "" && $best_worst <= $port_window} {
+                if {$own_best ne "" && $best_worst <= $eco_trunk_window} {
                     eco_insert_buffer $own_best $iterm
                     eco_restore_parasitics
                     puts [format "eco: clk: port register %s gets a %s of its own on the trunk net %s, %.1f ps from the mean on estimates" \
@@ -519,7 +522,7 @@ proc eco_move_trunk_slew_pins {pins} {
                 }
                 eco_restore_parasitics
                 puts [format "eco: clk: port register %s stays on the trunk net %s, no leaf or own buffer keeps it within %.1f ps (best %.1f)" \
-                    $name [$net getName] [expr {$port_window * 1e12}] [expr {$best_worst * 1e12}]]
+                    $name [$net getName] [expr {$eco_trunk_window * 1e12}] [expr {$best_worst * 1e12}]]
                 continue
             }
             eco_restore_parasitics
