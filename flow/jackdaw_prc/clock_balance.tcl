@@ -243,9 +243,12 @@ proc balance_clock {clock port_cells} {
 }
 
 # Move single registers that stay outside the window once no group moves
-# A late register takes its clock from the net above its leaf buffer; an early one gets a buffer of its
-# own. The moves of a round are made together and timed together at both corners, and each one that
-# does not bring its register nearer the mean is taken back.
+# Every moved register gets a buffer of its own. A late one takes it from the net above its leaf buffer,
+# where one light buffer comes earlier than the loaded leaf; an early one takes it from its own leaf.
+# No register hangs bare on a net above the leaves: r07 and r09 hung u_core_reset.port_q so on a trunk
+# net, whose slew at typical (r09: 62.9 ps) broke the sign-off's 60 ps clock slew limit. The moves of a
+# round are made together and timed together at both corners, and each one that does not bring its
+# register nearer the mean is taken back.
 proc balance_registers {clock port_cells} {
     global balance_target balance_register_buffer
     lassign [::clock_arrival::measure $clock] name pins means
@@ -272,31 +275,40 @@ proc balance_registers {clock port_cells} {
         }
     }
 
-    # Reconnect the late ones first and estimate, since insert_buffer expects parasitics in step with odb
+    # Reconnect the late ones to the net above their leaf first and estimate, since insert_buffer expects
+    # parasitics in step with odb; their buffers are then inserted with the early ones'
     set moves {}
+    set buffered {}
     foreach entry $late {
         lassign $entry pin before
         set iterm [sta::sta_to_db_pin $pin]
         set leaf [$iterm getNet]
         set driver [[$leaf getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
+        # A register on a buffer of its own from an earlier round stays there
+        if {![string match BUF* [[$driver getMaster] getName]] || [string match balance_buffer_* [$driver getName]]} {
             continue
         }
         $iterm connect [[$driver findITerm A] getNet]
-        lappend moves [list $pin $before "the net above its leaf" [list $iterm connect $leaf]]
+        lappend buffered [list $pin $before "a buffer of its own on the net above its leaf" $leaf]
     }
-    if {[llength $moves]} {
+    if {[llength $buffered]} {
         estimate_parasitics -placement
     }
     foreach entry $early {
         lassign $entry pin before
+        lappend buffered [list $pin $before "a buffer of its own" NULL]
+    }
+    foreach entry $buffered {
+        lassign $entry pin before what leaf
         set iterm [sta::sta_to_db_pin $pin]
         set location [[$iterm getInst] getLocation]
         insert_buffer -buffer_cell $balance_register_buffer -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
             {*}[balance_names]
         set buffer [[[$iterm getNet] getFirstOutput] getInst]
-        lappend moves [list $pin $before "a buffer of its own" [list balance_remove_buffers [list [$buffer getName]]]]
+        # Taking a late move back removes the buffer, then returns the register to its leaf
+        lappend moves [list $pin $before $what [list balance_remove_buffers [list [$buffer getName]]] \
+            [expr {$leaf eq "NULL" ? {} : [list $iterm connect $leaf]}]]
     }
     if {![llength $moves]} {
         return 0
@@ -307,7 +319,7 @@ proc balance_registers {clock port_cells} {
     set undo_connects {}
     set undo_buffers {}
     foreach move $moves {
-        lassign $move pin before what undo
+        lassign $move pin before what undo reconnect
         set after 0.0
         dict for {corner time} [dict get $pins $pin] {
             set after [expr {max($after, abs($time - [dict get $means $corner]))}]
@@ -316,10 +328,11 @@ proc balance_registers {clock port_cells} {
             [expr {$before * 1e12}] $what [expr {$after * 1e12}] [expr {$after < $before ? "" : ", taken back"}]]
         if {$after < $before} {
             incr kept
-        } elseif {[lindex $undo 0] eq "balance_remove_buffers"} {
-            lappend undo_buffers {*}[lindex $undo 1]
         } else {
-            lappend undo_connects $undo
+            lappend undo_buffers {*}[lindex $undo 1]
+            if {[llength $reconnect]} {
+                lappend undo_connects $reconnect
+            }
         }
     }
     # Take back buffers through the resizer before the reconnections, then estimate again

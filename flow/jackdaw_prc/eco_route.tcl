@@ -24,6 +24,24 @@ if {$::env(ECO_DESTROY_ALL)} {
     }
 }
 puts "eco: $destroyed wires removed for a full route"
+
+# Remove the wires of the nets on pins where an earlier attempt stopped without an access point
+foreach name $::env(ECO_DESTROY_PINS) {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+            puts "eco: pin $name not found"
+            exit 1
+        }
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        puts "eco: the wire of [$net getName] on $name removed"
+    }
+}
 set report $::env(ECO_OUTPUT).drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
