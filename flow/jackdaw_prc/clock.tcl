@@ -46,12 +46,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep SLVT out of the tree, dummy loads included
+# Keep SLVT out of the tree
 set_dont_use [get_lib_cells {*INV*_ASAP7_75t_SL BUF*_ASAP7_75t_SL}]
 
-# Build the tree
+# Build the tree, without dummy loads
+# The builder pads light branches with dummy loads to even their delay. r10's tree stage inserted 1,278;
+# a scratch run of the same stage without them reached the same port window (worst 28.2 ps from the
+# mean at FF, against 26.4 ps, both inside the specification's 30 ps), the same setup slack, 77 fewer
+# hold buffers and 164 um2 less cell area, so no skew or port target needs them.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets -dont_use_dummy_load
 
 # Free the SLVT cells for logic again
 unset_dont_use [get_lib_cells {*INV*_ASAP7_75t_SL BUF*_ASAP7_75t_SL}]
