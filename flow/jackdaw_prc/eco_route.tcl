@@ -26,15 +26,28 @@ if {$::env(ECO_DESTROY_ALL)} {
 puts "eco: $destroyed wires removed for a full route"
 
 # Remove the wires of the nets on pins where an earlier attempt stopped without an access point
-foreach name $::env(ECO_DESTROY_PINS) {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$slash < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
-            puts "eco: pin $name not found"
-            exit 1
+# The database keeps bus brackets escaped in instance names, so a name is tried as the router wrote it,
+# then with its brackets escaped.
+proc eco_find_iterm {block name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+        set slash [string last / $candidate]
+        if {$slash < 0} {
+            continue
         }
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+foreach name $::env(ECO_DESTROY_PINS) {
+    set iterm [eco_find_iterm $block $name]
+    if {$iterm eq "NULL"} {
+        error "eco: pin $name, where the last attempt stopped, is not in the database"
     }
     set net [$iterm getNet]
     if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
