@@ -436,6 +436,7 @@ proc eco_balance_ports {} {
 }
 
 # Move each register that misses the clock slew target on a trunk net onto a leaf below that trunk
+# Clock gates are never moved.
 # The tree stage's balance hangs a late port register on the net above its leaf, and that net's long wire
 # gave r09's u_core_reset.port_q 116 ps of slew at TT (limit 60) on the routed extraction; upsizing the
 # net's driver left 62.9 ps at sign-off, with the register 30.7 ps early at SS. The register takes one of the four
@@ -460,6 +461,17 @@ proc eco_move_trunk_slew_pins {pins} {
             continue
         }
         if {[llength [eco_leaves_below $net 0]]} {
+            continue
+        }
+        # A clock gate stays: moving it would move every register below it (r10's first ECO moved the
+        # classifier's and code banks' gates onto a delay net of the free-running island)
+        set gate 0
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                set gate 1
+            }
+        }
+        if {$gate || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         # A net that clocks many registers besides its buffers is a leaf of its own: its driver grows instead
