@@ -20,32 +20,23 @@ proc run_step {script log settings} {
 # Route one round's changes
 # An incremental detailed route can stop with DRT-1231 on a pin without an access point, also on a net
 # that the round did not touch: r09's first ECO route stopped so in its third pass, and again on another
-# untouched pin after that pin's net had lost its wire. The first stop removes the wires of the net on
-# the named pin and routes incrementally again once; a second stop routes every net again from its
-# guide, as the main routing stage does (r09: 58 min at ten threads).
+# untouched pin after that pin's net had lost its wire; r10's stopped in its third pass on two untouched
+# scan pins at once (u_code_bank[0].class_value[203] SI, u_code_bank[1].dict_value[502] SI), so
+# removing the named net alone does not serve here. The second attempt therefore routes every net
+# again from its guide, as the main routing stage does.
 proc route_changes {round} {
     global out_dir
-    set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb \
-        ECO_DESTROY_ALL 0 ECO_DESTROY_PINS {}]
-    set pins {}
-    for {set attempt 0} {$attempt < 2} {incr attempt} {
-        set log eco_route_$round[expr {$attempt ? "_$attempt" : ""}]
-        if {![catch {run_step eco_route $log [dict merge $settings [dict create ECO_DESTROY_PINS $pins]]} message]} {
-            return
-        }
-        set channel [open $out_dir/logs/$log.log]
-        set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
-        close $channel
-        if {!$stopped && !$attempt} {
-            error "eco: detailed routing of round $round failed: $message"
-        } elseif {!$stopped} {
-            puts "eco: the second attempt failed otherwise ($message)"
-            break
-        }
-        lappend pins $pin
-        puts "eco: routing stopped on $pin without an access point; the wires of the nets on [join $pins {, }] go too"
+    set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb]
+    if {![catch {run_step eco_route eco_route_$round [dict merge $settings {ECO_DESTROY_ALL 0}]} message]} {
+        return
     }
-    puts "eco: every net is routed again from its guide"
+    set channel [open $out_dir/logs/eco_route_$round.log]
+    set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
+    close $channel
+    if {!$stopped} {
+        error "eco: detailed routing of round $round failed: $message"
+    }
+    puts "eco: routing stopped on $pin without an access point; every net is routed again from its guide"
     run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
 }
 

@@ -24,37 +24,6 @@ if {$::env(ECO_DESTROY_ALL)} {
     }
 }
 puts "eco: $destroyed wires removed for a full route"
-
-# Remove the wires of the nets on pins where an earlier attempt stopped without an access point
-# The database keeps bus brackets escaped in instance names, so a name is tried as the router wrote it,
-# then with its brackets escaped.
-proc eco_find_iterm {block name} {
-    foreach candidate [list $name [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
-        set slash [string last / $candidate]
-        if {$slash < 0} {
-            continue
-        }
-        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
-            if {$iterm ne "NULL"} {
-                return $iterm
-            }
-        }
-    }
-    return NULL
-}
-foreach name $::env(ECO_DESTROY_PINS) {
-    set iterm [eco_find_iterm $block $name]
-    if {$iterm eq "NULL"} {
-        error "eco: pin $name, where the last attempt stopped, is not in the database"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-        puts "eco: the wire of [$net getName] on $name removed"
-    }
-}
 set report $::env(ECO_OUTPUT).drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
