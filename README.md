@@ -35,7 +35,7 @@ models with the 10% derate, so it is an estimate.
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 0.90% VSS (estimate) | r09 sign-off |
 | Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r09 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.63% (1.27 of 19.21 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r09 final database |
-| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +11.4 ps, hold +5.0 ps, no overflow after global route (estimates); detailed routing stopped after its first pass (32,436 markers) | n03 |
+| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +5.4 ps, hold -4.3 ps at FF on one scan-shift path, no overflow after global route (estimates); not yet routed with this flow (n03's detailed routing, with the flow before, stopped after its first pass at 32,436 markers) | n04 |
 
 ## Status
 
@@ -48,9 +48,19 @@ whole sign-off has run on r09's final database in both modes. Every check passes
 stands open in `signoff/pending`: one register clock pin, `u_core_reset.port_q`, has 62.9 ps of slew at
 typical against 60. The same register is 30.7 ps early at SS, 0.7 ps outside the specification's
 port window of 30 ps, a miss that sign-off's own port-skew bar (5% of the period) does not catch and
-that this table lists. The tree stage's balance step hangs that register on a trunk
+that this table lists. The tree stage's balance step had hung that register bare on a trunk
 net. Run r09's verdict line reads FAIL only because six pending rows had nothing left under them;
 they are removed.
+
+Run r10 carries the fixes for that cause and has not reached sign-off: the balance step now gives a
+moved register a buffer of its own and never the bare trunk net, the tree is built without dummy
+loads (no port or skew target needed the 1,278 that the builder added; they were about 19% of the
+tree's power at the tree stage, an estimate), and the ECO's move for clock slew leaves clock gates
+alone. r10 routed with 0 markers; on the ECO's extraction of its routed database the port registers
+stood within 22.7 ps of the mean and `u_core_reset.port_q` was no longer among the clock-slew
+misses. Its ECO route stopped on pins without an access point (DRT-1231), and the full re-route from
+the guides that follows such a stop had not ended when this state was committed, so the figures in
+the table above stay r09's.
 
 Run r09 rebuilt everything from the checkout on a new machine and repeated r08 to the routed database
 exactly. Its ECO stage needed three mends found on this run: the estimator is settled before each
@@ -60,7 +70,9 @@ of r09 ran by hand with the settings of `eco.tcl`, as its record says.
 
 The DRC deck judges 59 of the die's 294 windows a run. The default draw and seeds 1 to 10 found no marker on r09's final GDS, and together judged about 217 of the 294 windows (record r09); the rest has not been judged on this database.
 The narrow revision reached
-global routing (n03) and has no routed database or sign-off yet.
+global routing with the current flow (n04) and has no routed database or sign-off yet: the router
+needs 24 to 28 GB on either outline and the machine 47 GB, so the revision's detailed routing waits
+for the base's routes.
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
 (synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
@@ -79,7 +91,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (about 27 minutes on 14 threads before the narrow steps) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 6 seconds in a clean clone of commit 799e552 on this machine, beside a four-thread detailed route; 27 to 30 minutes in earlier landings) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
