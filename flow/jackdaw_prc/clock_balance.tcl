@@ -348,6 +348,59 @@ proc balance_registers {clock port_cells} {
     return [expr {$kept > 0}]
 }
 
+# Lift the buffer of a late register that is still outside the specification's window up the tree
+# A register below a delay chain can stay late when its own buffer sits on the net just above its leaf
+# and the chain's group step cannot move it without pushing its neighbours out (n04's tree stage:
+# u_core_reset.port_q +39.9 ps at FF). Its own buffer then takes its clock from the net above that,
+# one level at a time, while each level brings the register nearer the mean and leaves no port register
+# further out than the worst before; the register itself stays on its own buffer's short net, never on
+# the trunk. A scratch trial on n04's placement took it
+# from 39.9 to 17.4 ps in one level, and the next level (46.6 ps) was taken back.
+set balance_window 30e-12
+proc balance_lift {clock port_cells} {
+    global balance_window
+    set offsets [balance_offsets $clock $port_cells]
+    dict for {pin corners} $offsets {
+        set high [tcl::mathfunc::max {*}[dict values $corners]]
+        if {$high <= $balance_window} {
+            continue
+        }
+        set before [tcl::mathfunc::max {*}[lmap time [dict values $corners] {expr {abs($time)}}]]
+        set own [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        if {![string match balance_buffer_* [$own getName]]} {
+            puts [format "balance: %s: %s %.1f ps from the mean, with no buffer of its own to lift" $clock \
+                [get_full_name $pin] [expr {$before * 1e12}]]
+            continue
+        }
+        set input [$own findITerm A]
+        set worst_before [balance_error [balance_offsets $clock $port_cells] [dict keys $offsets] {}]
+        while {1} {
+            set net [$input getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set above [[$driver findITerm A] getNet]
+            $input connect $above
+            estimate_parasitics -placement
+            set moved [balance_offsets $clock $port_cells]
+            set after [tcl::mathfunc::max {*}[lmap time [dict values [dict get $moved $pin]] {expr {abs($time)}}]]
+            set worst_after [balance_error $moved [dict keys $moved] {}]
+            set kept [expr {$after < $before && $worst_after <= $worst_before + 0.5e-12}]
+            puts [format "balance: %s: %s %.1f ps from the mean, its buffer from %s to %s gives %.1f ps (all port registers %.1f to %.1f ps)%s" \
+                $clock [get_full_name $pin] [expr {$before * 1e12}] [$net getName] [$above getName] [expr {$after * 1e12}] \
+                [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] [expr {$kept ? "" : ", taken back"}]]
+            if {!$kept} {
+                $input connect $net
+                estimate_parasitics -placement
+                break
+            }
+            set before $after
+            set worst_before $worst_after
+        }
+    }
+}
+
 set balance_port_cells [balance_port_cells]
 foreach clock {clk pclk} {
     for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -355,4 +408,5 @@ foreach clock {clk pclk} {
             break
         }
     }
+    balance_lift $clock $balance_port_cells
 }
