@@ -72,7 +72,9 @@ The DRC deck judges 59 of the die's 294 windows a run. The default draw and seed
 The narrow revision reached
 global routing with the current flow (n04) and has no routed database or sign-off yet: the router
 needs 24 to 28 GB on either outline and the machine 47 GB, so the revision's detailed routing waits
-for the base's routes.
+for the base's routes. Its port register `u_core_reset.port_q` came out of the tree 39.9 ps late at
+FF; the balance step's new lift takes it to 17.4 ps in a scratch tree stage, leaving the worst port
+register at 37.6 ps on placement estimates (record n04).
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
 (synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
