@@ -21,36 +21,64 @@ proc run_step {script log settings} {
 # An incremental detailed route can stop with DRT-1231 on a pin without an access point, also on a net
 # that the round did not touch: r09's first ECO route stopped so in its third pass, and again on another
 # untouched pin after that pin's net had lost its wire; r10's stopped in its third pass on two untouched
-# scan pins at once (u_code_bank[0].class_value[203] SI, u_code_bank[1].dict_value[502] SI), so
-# removing the named net alone does not serve here. The second attempt therefore routes every net
-# again from its guide, as the main routing stage does.
+# scan pins at once (u_code_bank[0].class_value[203] SI, u_code_bank[1].dict_value[502] SI), after its
+# round had swapped 19,100 cells' flavour. The second attempt removes the wires of every net that the
+# first named, as 'signoff help closing' (ASAP7, 20,000 cells and more) describes, and routes
+# incrementally again; a third routes every net again from its guide, as the main routing stage does.
+proc stopped_pins {log} {
+    set channel [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set names {}
+    foreach {match pin} $pins {
+        lappend names $pin
+    }
+    return [lsort -unique $names]
+}
 proc route_changes {round} {
     global out_dir
-    set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb]
+    set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb \
+        ECO_DESTROY_PINS ""]
     if {![catch {run_step eco_route eco_route_$round [dict merge $settings {ECO_DESTROY_ALL 0}]} message]} {
         return
     }
-    set channel [open $out_dir/logs/eco_route_$round.log]
-    set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
-    close $channel
-    if {!$stopped} {
+    set pins [stopped_pins $out_dir/logs/eco_route_$round.log]
+    if {$pins eq ""} {
         error "eco: detailed routing of round $round failed: $message"
     }
-    puts "eco: routing stopped on $pin without an access point; every net is routed again from its guide"
+    puts "eco: routing stopped on [llength $pins] pins without an access point ([join $pins {, }]); their nets lose their wires and are routed again"
+    if {![catch {run_step eco_route eco_route_${round}_pins [dict merge $settings [list ECO_DESTROY_ALL 0 ECO_DESTROY_PINS $pins]]} message]} {
+        return
+    }
+    set pins [stopped_pins $out_dir/logs/eco_route_${round}_pins.log]
+    if {$pins eq ""} {
+        error "eco: detailed routing of round $round failed again: $message"
+    }
+    puts "eco: routing stopped again on [join $pins {, }]; every net is routed again from its guide"
     run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
 }
 
 # Repair and route until every target is met or the rounds run out
 # Round 0 swaps the flavours first, so that the repairs see them. Each round extracts its database,
 # repairs on that extraction, and routes the changes.
-# One repair round runs unless ECO_ROUNDS asks for more or none. The router visits the whole block in each
-# (54 min at four threads for its first pass on 50 changed nets of r07's database).
-set eco_rounds 1
+# Two repair rounds run unless ECO_ROUNDS asks for more or fewer. The router visits the whole block in
+# each (54 min at four threads for its first pass on 50 changed nets of r07's database). r10's first round
+# left hold at -1.6 ps at FF and two clock pins over 60 ps at TT on its extraction, so a second round runs.
+# ECO_FIRST_ROUND resumes an ECO whose earlier rounds have routed: round N starts from eco_N.odb.
+set eco_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
+set first_round 0
 set database $out_dir/route.odb
-for {set round 0} {1} {incr round} {
+if {[info exists ::env(ECO_FIRST_ROUND)] && $::env(ECO_FIRST_ROUND) > 0} {
+    set first_round $::env(ECO_FIRST_ROUND)
+    set database $out_dir/eco_$first_round.odb
+    if {![file exists $database]} {
+        error "eco: no $database to resume round $first_round from"
+    }
+}
+for {set round $first_round} {1} {incr round} {
     run_step eco_extract eco_extract_$round [dict create ECO_DATABASE $database ECO_SPEF $out_dir/eco_$round.spef]
     run_step eco_repair eco_repair_$round [dict create ECO_DATABASE $database ECO_SPEF $out_dir/eco_$round.spef \
         ECO_ROUND $round ECO_LAST [expr {$round >= $eco_rounds}] ECO_OUTPUT $out_dir/eco_${round}_placed.odb \

@@ -23,7 +23,22 @@ if {$::env(ECO_DESTROY_ALL)} {
         }
     }
 }
-puts "eco: $destroyed wires removed for a full route"
+# Remove the wires of the nets on named pins (a retry after DRT-1231 named them)
+foreach pin $::env(ECO_DESTROY_PINS) {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
+        puts "eco: no pin $pin in the database"
+        exit 1
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+        puts "eco: wire of [$net getName] removed (pin $pin)"
+    }
+}
+puts "eco: $destroyed wires removed"
 set report $::env(ECO_OUTPUT).drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
