@@ -102,8 +102,9 @@ source $block_dir/eco_balance.tcl
 
 # Report the figures and tell whether every target is met
 proc eco_status {label} {
-    global corners data_slew_limit clock_slew_limit port_window
+    global corners data_slew_limit clock_slew_limit port_window eco_failures
     set clean 1
+    set eco_failures {}
     set line "eco: $label:"
     foreach corner $corners {
         set setup [worst_slack $corner max]
@@ -117,19 +118,24 @@ proc eco_status {label} {
             }
         }
         append line [format " %s setup %.1f hold %.1f slew misses %d (worst %.1f)," $corner $setup $hold $data $worst_data]
-        if {$setup < 0 || $hold < 0 || $data > 0} {
-            set clean 0
+        foreach {name failed} [list setup [expr {$setup < 0}] hold [expr {$hold < 0}] slew [expr {$data > 0}]] {
+            if {$failed} {
+                set clean 0
+                lappend eco_failures "$corner $name"
+            }
         }
     }
     set port_worst [eco_port_worst [eco_port_offsets clk [eco_port_cells]]]
     append line [format " port registers within %.1f ps of the mean," [expr {$port_worst * 1e12}]]
     if {$port_worst > $port_window} {
         set clean 0
+        lappend eco_failures port
     }
     set clocks [dict values [clock_slew_misses $clock_slew_limit]]
     append line [format " clock-slew misses at typical %d (worst %.1f)" [llength $clocks] [tcl::mathfunc::max 0.0 {*}$clocks]]
     if {[llength $clocks] > 0} {
         set clean 0
+        lappend eco_failures "clock slew"
     }
     puts $line
     return $clean
@@ -410,6 +416,65 @@ if {$round == 0} {
     puts "eco: [dict size $swapped] cells stay RVT"
 }
 set clean [eco_status "round $round, [file tail $::env(ECO_DATABASE)]"]
+
+# Speed the drivers of clock pins over the target by flavour alone, in the last round
+# The flavours share one layout but for the implants (see the swap to RVT above), so the swap needs no
+# routing and the round's extraction still holds every wire. r10's second round left one clock pin at
+# 61.0 ps of slew at TT with no round left to route a resized driver. The tree's LVT driver takes its
+# SLVT twin; the swaps stay only if the targets missed after them are fewer, and none new.
+proc speed_clock_drivers {target} {
+    global db block dont_use_cells eco_failures
+    set before $eco_failures
+    set swapped {}
+    foreach name [dict keys [clock_slew_misses $target]] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set master [$inst getMaster]
+        if {[lsearch -exact -index 0 $swapped $inst] >= 0 || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        set barred [expr {$twin eq "NULL"}]
+        foreach pattern $dont_use_cells {
+            if {!$barred && [string match $pattern [$twin getName]]} {
+                set barred 1
+            }
+        }
+        if {$barred} {
+            puts "eco: clock driver [$inst getName] ([$master getName]) has no faster flavour"
+            continue
+        }
+        $inst swapMaster $twin
+        lappend swapped [list $inst $master]
+        puts "eco: clock driver [$inst getName] [$master getName] to [$twin getName] for $name"
+    }
+    if {$swapped eq ""} {
+        return 0
+    }
+    eco_restore_parasitics
+    set clean [eco_status "after [llength $swapped] clock drivers' flavour swaps"]
+    set kept [expr {[llength $eco_failures] < [llength $before]}]
+    foreach failure $eco_failures {
+        if {[lsearch -exact $before $failure] < 0} {
+            set kept 0
+        }
+    }
+    if {!$kept} {
+        foreach swap $swapped {
+            lassign $swap inst master
+            $inst swapMaster $master
+        }
+        eco_restore_parasitics
+        set clean [eco_status "flavour swaps taken back"]
+    }
+    return $clean
+}
+if {!$clean && $::env(ECO_LAST) && [lsearch -exact $eco_failures "clock slew"] >= 0} {
+    set clean [speed_clock_drivers $clock_slew_target]
+}
 
 # Stop on a clean database or at the last round
 set channel [open $::env(ECO_STATUS) w]
