@@ -86,7 +86,7 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        the block
      - Bench passes. No stall path in placed timing (r03), after the tree and global routing
        (r05, setup +1.0 ps), or in sign-off's setup on r07's final database (+11.0 ps worst) and on
-       r09's (+8.0 ps worst at SS, whole sign-off in both modes).
+       r09's (+8.0 ps worst at SS) and r10's (+7.5 ps worst at SS, whole sign-off in both modes).
    * - 8
      - Moderate
      - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
@@ -118,17 +118,15 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Every port register sits on the root-gated clock or on a branch balanced to it, within
        30 ps of the mean at every corner.
      - Clock-tree run (port-register arrivals against the mean at SS and FF)
-     - Open by one pin. A balance step after the tree moves the late and early groups at the roots
-       of their branches and then single registers, and the ECO stage balances the port registers
-       again on the extraction of the routed database. On r09's final database sign-off finds every
-       port register within 30.7 ps of the mean (``u_core_reset.port_q``, early at SS, 0.7 ps outside
-       the specification's window; sign-off's own bar of 5% of the period passes), and that register's
-       clock pin at 62.9 ps of slew at TT against 60 ps, because the balance step had hung it bare on a
-       trunk net. From r10 the step gives a moved register a buffer of its own on the net above its
-       leaf and never the bare net (r10's tree stage: that register from 29.9 to 28.2 ps from the
-       mean at FF), and the tree is built without dummy loads. r10 has reached its routed database
-       and the ECO's first round (port registers within 22.7 ps of the mean on the extraction); it
-       has no sign-off yet.
+     - Met on the base outline. A balance step after the tree moves the late and early groups at the
+       roots of their branches and then single registers, giving a moved register a buffer of its own
+       and never a bare trunk net, and the ECO stage balances the port registers again on the
+       extraction of the routed database. On r10's final database sign-off finds every port register
+       of ``clk`` within 25.7 ps (SS), 21.2 ps (TT) and 26.0 ps (FF) of the mean, and no register clock
+       pin over 60 ps of slew at TT (53.2 ps worst). On r09's final database one register had been
+       30.7 ps early at SS with 62.9 ps of clock slew, hung bare on a trunk net. The narrow revision
+       has not been judged: after its tree stage (n05) its worst port register stood +37.6 ps at FF on
+       placement estimates, and it has no routed database.
    * - 12
      - Serious
      - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a
@@ -138,9 +136,13 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        as an estimate. SLVT is kept out of flops, clock gates and clock buffers, and leakage is
        budgeted.
      - Idle-ratio script on both outlines, from ``+test=workload`` and ``+test=idle``
-     - Base only: 6.63% on r09's final database with its SPEF (1.273 of 19.207 mW at SS), with
-       macros at 1.60 mW idle and 33.3 mW under load reported beside it (estimates); r07 gave 6.82%.
-       The narrow revision has not reached a final database.
+     - Base only: 6.91% on r10's final database with its SPEF (1.217 of 17.619 mW at SS), with
+       macros at 1.60 mW idle and 33.3 mW under load reported beside it (estimates); r09 gave 6.63%
+       and r07 6.82%. SLVT is 1.13% of r10's final cells. Two clock buffers are SLVT since r10: the
+       ECO's last round swapped the leaf buffers of the count-bank SRAMs' read clock
+       (``clkbuf_leaf_56`` and ``clkbuf_leaf_65_clk_classify``, BUFx24) to SLVT for clock slew, so
+       the plan's "no SLVT in clock buffers" no longer holds for those two; their leakage is inside
+       the idle figure. The narrow revision has not reached a final database.
    * - 13
      - Moderate
      - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core
@@ -195,7 +197,7 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        budgeted in the about 600 ps left after the 450 ps input delay.
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
      - Bench passes. ``out_ready`` paths meet at placement (r03) and on the final databases of r07
-       and r09, where sign-off's setup passes at SS on every path (+11.0 and +8.0 ps worst).
+       r09 and r10, where sign-off's setup passes at SS on every path (+11.0, +8.0 and +7.5 ps worst).
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,

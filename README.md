@@ -15,27 +15,27 @@ pins east, APB, clocks and scan south, and the power straps over all.
 
 ## Targets and results
 
-Figures come from the run named beside them. Sign-off figures are from `signoff run` on r09's final
+Figures come from the run named beside them. Sign-off figures are from `signoff run` on r10's final
 database with its own extraction; every timing and power figure rests on the SRAMs' typical-only
 models with the 10% derate, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +8.0 ps at SS; hold +1.5 ps at FF, +15.4 ps at SS | r09 sign-off |
-| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r09 sign-off bench, gatesim |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +7.5 ps at SS; hold +6.1 ps at FF, +10.1 ps at SS | r10 sign-off |
+| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r10 sign-off bench, gatesim |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count) | r01 |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 74,695 placed at the end | r09 sign-off |
-| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.8% at the end | r09 |
-| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r09 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 30.7 ps early at SS at `u_core_reset.port_q`, 0.7 ps outside (TT 13.2, FF 16.9); sign-off's own bar of 55.6 ps passes | r09 sign-off |
-| Clock-pin slew | at most 60 ps at typical | 62.9 ps at `u_core_reset.port_q`, the one pin over (r07: 121.6 ps, 38 pins) | r09 sign-off |
-| SLVT share | at most 28% of cells | 1.19% of the final cells | r09 |
-| Global-route overflow | none | 0 (M2 51.2%) | r09 |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and seeds 1 to 10, about 217 of 294 windows) and GDS comparison pass | r09 sign-off |
-| Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 0.90% VSS (estimate) | r09 sign-off |
-| Power on the sustained workload | reported | 87.8 mW, of which 68.9 mW macros by the placeholder models (estimate) | r09 sign-off |
-| Idle power | at most 15% of full-load standard-cell power | 6.63% (1.27 of 19.21 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r09 final database |
-| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +5.4 ps, hold -4.3 ps at FF on one scan-shift path, no overflow after global route (estimates); not yet routed with this flow (n03's detailed routing, with the flow before, stopped after its first pass at 32,436 markers) | n04 |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,258 placed at the end | r10 sign-off |
+| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.1% at the end | r10 sign-off |
+| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r10 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 25.7 ps at SS (`u_packer.out_data[2]`), 21.2 ps at TT and 26.0 ps at FF (`u_core_reset.port_q`), all late; sign-off's own bar of 55.6 ps passes too | r10 sign-off |
+| Clock-pin slew | at most 60 ps at typical | 53.2 ps worst (`u_count_bank[3].write_entry_value[25]`), no pin over (r09: 62.9 ps, one pin) | r10 sign-off |
+| SLVT share | at most 28% of cells | 1.13% of the final cells (829 of 73,258) | r10 final database |
+| Global-route overflow | none | 0 (M2 51.1%) | r10 |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck and GDS comparison pass; DRCROW | r10 sign-off |
+| Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.11% VSS (estimate) | r10 sign-off |
+| Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r10 sign-off |
+| Idle power | at most 15% of full-load standard-cell power | 6.91% (1.22 of 17.62 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r10 final database |
+| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +1.4 ps, hold -8.7 ps at FF on one scan-shift path, no overflow after global route (estimates); not yet routed (n05's detailed routing was killed for memory in its first pass) | n05 |
 
 ## Status
 
@@ -43,42 +43,45 @@ The RTL is frozen at commit 58a9155 (`rtl/` unchanged since). From then on an RT
 reason from a report, a review or a failing test. The bench covers 99.3% of the RTL's lines and
 98.7% of its branches, and coverage runs in CI.
 
-The design is not signed off. `make` builds every stage to the GDS and the hand-off views, and the
-whole sign-off has run on r09's final database in both modes. Every check passes but `clocks`, which
-stands open in `signoff/pending`: one register clock pin, `u_core_reset.port_q`, has 62.9 ps of slew at
-typical against 60. The same register is 30.7 ps early at SS, 0.7 ps outside the specification's
-port window of 30 ps, a miss that sign-off's own port-skew bar (5% of the period) does not catch and
-that this table lists. The tree stage's balance step had hung that register bare on a trunk
-net. Run r09's verdict line reads FAIL only because six pending rows had nothing left under them;
-they are removed.
+The base outline is signed off: `signoff run signoff/jackdaw_prc.toml` on r10's final database
+(flow of commit a32986f) ends SIGNOFF PASS, 29 checks passed in both modes and five not applicable
+(no frozen list, no antenna rules in the kit, no rebuilt view, no hardened block, and the record's
+figures written with `--record` rather than compared), with
+`signoff/pending` empty. Every timing and power figure in it rests on the SRAMs' typical-only
+models with the 10% derate, so those figures are estimates. The run's record figures are in
+`runs/signoff.csv`. The narrow revision is not signed off (see below), so the release is not made.
 
-Run r10 carries the fixes for that cause and has not reached sign-off: the balance step now gives a
-moved register a buffer of its own and never the bare trunk net, the tree is built without dummy
-loads (no port or skew target needed the 1,278 that the builder added; they were about 19% of the
-tree's power at the tree stage, an estimate), and the ECO's move for clock slew leaves clock gates
-alone. r10 routed with 0 markers; on the ECO's extraction of its routed database the port registers
-stood within 22.7 ps of the mean and `u_core_reset.port_q` was no longer among the clock-slew
-misses. Its ECO route stopped on pins without an access point (DRT-1231), and the full re-route from
-the guides that follows such a stop had not ended when this state was committed, so the figures in
-the table above stay r09's.
+Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
+(`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
+now gives a moved register a buffer of its own and never the bare trunk net, the tree is built
+without dummy loads (no port or skew target needed the 1,278 that the builder added; they were
+about 19% of the tree's power at the tree stage, an estimate), and the ECO's move for clock slew
+leaves clock gates alone. Its ECO ran two routed rounds: each incremental route stopped on scan SI
+pins without an access point (DRT-1231) and ended in a full route of every net from its guide, 0
+markers. The second round left the count-bank SRAMs' read clock at 61.0 ps at TT, and the last round
+now swaps such a driver to its SLVT twin, which keeps the layout and needs no routing (two leaf
+buffers of `clk_classify`). The record of r10 gives every step, including how its routed database,
+made before the balance lift of the tree stage, was compared with the current flow's global-route
+database (instances, places and connections equal) before the ECO went on from it. Round 0's full
+route ran by hand with the settings of `eco.tcl`, and rounds 1 and 2 through `make eco` with
+`ECO_FIRST_ROUND`; a `make` from an empty build runs all three rounds in one `eco.tcl` session and
+has not been repeated for r10, nor has `make signoff` from a clean checkout.
 
-Run r09 rebuilt everything from the checkout on a new machine and repeated r08 to the routed database
-exactly. Its ECO stage needed three mends found on this run: the estimator is settled before each
-resizer command (EST-0104), every net keeps its guide in the ECO route, and after a stop on a pin
-without an access point (DRT-1231) the ECO routes every net again from its guide. The last ECO steps
-of r09 ran by hand with the settings of `eco.tcl`, as its record says.
+DRCPARA
 
-The DRC deck judges 59 of the die's 294 windows a run. The default draw and seeds 1 to 10 found no marker on r09's final GDS, and together judged about 217 of the 294 windows (record r09); the rest has not been judged on this database.
-The narrow revision reached
-global routing with the current flow (n04) and has no routed database or sign-off yet: the router
-needs 24 to 28 GB on either outline and the machine 47 GB, so the revision's detailed routing waits
-for the base's routes. Its port register `u_core_reset.port_q` came out of the tree 39.9 ps late at
-FF; the balance step's new lift takes it to 17.4 ps in a scratch tree stage, leaving the worst port
-register at 37.6 ps on placement estimates (record n04).
+The narrow revision has no routed database or sign-off yet. Its tree and global routing ran again
+with the balance lift (n05): setup +1.4 ps and no overflow after global routing, hold -8.7 ps at FF on
+one scan-shift path left for the ECO, and its worst port register +37.6 ps at FF after the tree on
+placement estimates, outside the window until the ECO's balance on the extraction judges it. Its
+detailed routing starts only once no other router runs (24 to 28 GB each, against the machine's
+47 GB); n05's was started after the base's ECO and killed by the kernel for memory in its first
+pass, with the base's sign-off runs beside it.
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
 (synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
-ten threads, ECO stage with its full second route about 85, final stage and views 10).
+ten threads, ECO stage with its full second route about 85, final stage and views 10). r10's ECO took
+longer: round 0's incremental route stopped after 43 minutes and round 1's two incremental attempts
+after 41 each, and the full routes took 169 minutes at four threads (round 0) and 68 at ten (round 1).
 
 ## Tools
 
