@@ -31,7 +31,7 @@ models with the 10% derate, so it is an estimate.
 | Clock-pin slew | at most 60 ps at typical | 53.2 ps worst (`u_count_bank[3].write_entry_value[25]`), no pin over (r09: 62.9 ps, one pin) | r10 sign-off |
 | SLVT share | at most 28% of cells | 1.13% of the final cells (829 of 73,258) | r10 final database |
 | Global-route overflow | none | 0 (M2 51.1%) | r10 |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck and GDS comparison pass; DRCROW | r10 sign-off |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and seeds 1 to 6, about 201 of 294 windows) and GDS comparison pass | r10 sign-off |
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.11% VSS (estimate) | r10 sign-off |
 | Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r10 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.91% (1.22 of 17.62 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r10 final database |
@@ -67,7 +67,10 @@ route ran by hand with the settings of `eco.tcl`, and rounds 1 and 2 through `ma
 `ECO_FIRST_ROUND`; a `make` from an empty build runs all three rounds in one `eco.tcl` session and
 has not been repeated for r10, nor has `make signoff` from a clean checkout.
 
-DRCPARA
+The DRC deck judges 59 of the die's 294 windows a run. On r10's final GDS the whole run's default
+draw and DRC-only runs with seeds 1 to 6 (each with its own `--out`) found no marker, and together
+judged about 201 of the 294 windows by the scratch window reader of the r09 record; the rest has not
+been judged on this database.
 
 The narrow revision has no routed database or sign-off yet. Its tree and global routing ran again
 with the balance lift (n05): setup +1.4 ps and no overflow after global routing, hold -8.7 ps at FF on
@@ -96,7 +99,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 6 seconds in a clean clone of commit 799e552 on this machine, beside a four-thread detailed route; 27 to 30 minutes in earlier landings) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (15 minutes 40 seconds in a clean clone of commit 05781ca on this machine, beside three DRC-only sign-off runs; 14 minutes 6 seconds for 799e552, 27 to 30 minutes in earlier landings) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
