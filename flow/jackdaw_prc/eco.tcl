@@ -25,6 +25,9 @@ proc run_step {script log settings} {
 # round had swapped 19,100 cells' flavour. The second attempt removes the wires of every net that the
 # first named, as 'signoff help closing' (ASAP7, 20,000 cells and more) describes, and routes
 # incrementally again; a third routes every net again from its guide, as the main routing stage does.
+# On r10 all four incremental attempts stopped so (41 to 43 min each at four and ten threads), and each
+# round ended in the full route (68 min at ten threads), so a round now routes every net from its guide
+# at once; ECO_INCREMENTAL=1 tries the two incremental attempts first.
 proc stopped_pins {log} {
     set channel [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
@@ -39,6 +42,10 @@ proc route_changes {round} {
     global out_dir
     set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb \
         ECO_DESTROY_PINS ""]
+    if {!([info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL))} {
+        run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
+        return
+    }
     if {![catch {run_step eco_route eco_route_$round [dict merge $settings {ECO_DESTROY_ALL 0}]} message]} {
         return
     }
