@@ -85,6 +85,10 @@ The stages took about 2 hours 40 minutes in r09 from synthesis to the final data
 ten threads, ECO stage with its full second route about 85, final stage and views 10). r10's ECO took
 longer: round 0's incremental route stopped after 43 minutes and round 1's two incremental attempts
 after 41 each, and the full routes took 169 minutes at four threads (round 0) and 68 at ten (round 1).
+Since commit 57f856f an ECO round routes every net from its guide at once, which is where each of
+r10's rounds ended; the two incremental attempts that r10 ran (flow of a32986f) run only with
+`ECO_INCREMENTAL=1`. r10's figures therefore come from the earlier sequence, and a rebuild takes the
+full route directly.
 
 ## Tools
 
