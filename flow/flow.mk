@@ -1,7 +1,10 @@
 # Flow stages
 
 FLOW_BLOCK ?= jackdaw_prc
-FLOW_THREADS ?= 4
+# Threads of each OpenROAD session
+# r09 and n06 ran every stage at ten (r10 all but two ECO steps); detailed routing needs 24 to 28 GB at
+# ten, so only one router runs at a time on a 47 GB machine.
+FLOW_THREADS ?= 10
 FLOW_OUT := build/$(FLOW_BLOCK)
 YOSYS ?= yosys
 OPENROAD ?= openroad
