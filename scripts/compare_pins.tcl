@@ -4,7 +4,12 @@ set stage floorplan
 if {[info exists ::env(PINS_STAGE)]} {
     set stage $::env(PINS_STAGE)
 }
-set base_path build/jackdaw_prc/$stage.odb
+# PINS_BASE_STAGE reads the base at another stage (its pins and macros are fixed from the floorplan on)
+set base_stage $stage
+if {[info exists ::env(PINS_BASE_STAGE)]} {
+    set base_stage $::env(PINS_BASE_STAGE)
+}
+set base_path build/jackdaw_prc/$base_stage.odb
 set narrow_path build/jackdaw_prc_narrow/$stage.odb
 set fault ""
 if {[info exists ::env(PINS_FAULT)]} {
