@@ -108,13 +108,13 @@ stand in `signoff/pending`.
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make four-state` | Four-state Icarus run from both resets; no control output may be unknown |
-| `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed |
+| `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed; OpenROAD runs at `FLOW_THREADS` (10 by default, as the runs of record) |
 | `make` | Both revisions' flows to the final database and GDS, and their hand-off views |
 | `make views` | Hand-off views in `build/jackdaw_prc/views/` (`FLOW_BLOCK=jackdaw_prc_narrow`: the revision's, in its own folder; see the integration notes) |
 | `make STAGE FLOW_BLOCK=jackdaw_prc_narrow` | A stage of the narrow revision, in `build/jackdaw_prc_narrow/`; it starts from the base's `synth.v` and stops unless its sha256 is the frozen netlist's |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-narrow` | The same check on the narrow revision, with its own outline |
-| `make compare-pins` | Compares the narrow revision's pins and macros with the base's on both floorplans (`PINS_STAGE=final` on both final databases) |
+| `make compare-pins` | Compares the narrow revision's pins and macros with the base's on both floorplans (`PINS_STAGE=final` on both final databases; the script alone with `PINS_BASE_STAGE` reads the base at another stage) |
 | `make scan-shift` | Traces and shifts every scan chain of the final netlist (add `FLOW_BLOCK=jackdaw_prc_narrow` for the revision, here and in the next two) |
 | `make idle-ratio` | Idle over workload standard-cell power at SS on the final netlist, limit 15% |
 | `make slvt-share` | SLVT share of the final cells, limit 28% |
