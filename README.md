@@ -35,7 +35,7 @@ models with the 10% derate, so it is an estimate.
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.11% VSS (estimate) | r10 sign-off |
 | Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r10 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.91% (1.22 of 17.62 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r10 final database |
-| Narrow revision at 55% | same targets | 55.03%, core 188.46 x 127.44 um, die 192.78 x 131.76 um; pins and macros equal to the base's; setup +1.4 ps, hold -8.7 ps at FF on one scan-shift path, no overflow after global route (estimates); not yet routed (n05's detailed routing was killed for memory in its first pass) | n05 |
+| Narrow revision at 55% | same targets | SIGNOFF FAIL on two items, both in `signoff/pending`: signal slew (30 pins over 320 ps at SS, worst 354.0 ps; 78 at FF, worst 379.1 ps, on the loads of one long net) and clock-pin slew at TT (75.1 ps, 6 of 12,693 pins over 60). Everything else passes: setup +8.3 ps at SS, hold +5.9 ps at FF and +15.1 ps at SS; port registers of `clk` 29.4 / 30.0 / 32.2 ps at SS / TT / FF (FF outside the specification's 30 ps, inside sign-off's 55.6 ps); IR 1.18% VDD, 1.04% VSS; 86.5 mW (68.9 mW macros); 73,369 cells, 61.9% at the end, SLVT 1.02%; idle ratio 7.09% (1.26 of 17.81 mW at SS; macros 1.60 and 33.3 mW beside it); 0 router markers, DRC deck and LVS pass; pins equal to the base's (all estimates where they rest on the SRAMs' models) | n06 sign-off, own checks |
 
 ## Status
 
@@ -50,6 +50,8 @@ figures written with `--record` rather than compared), with
 `signoff/pending` empty. Every timing and power figure in it rests on the SRAMs' typical-only
 models with the 10% derate, so those figures are estimates. The run's record figures are in
 `runs/signoff.csv`. The narrow revision is not signed off (see below), so the release is not made.
+r10's final database no longer exists (the machine was replaced), and the base has not been routed
+again since.
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
@@ -72,13 +74,27 @@ draw and DRC-only runs with seeds 1 to 6 (each with its own `--out`) found no ma
 judged about 201 of the 294 windows by the scratch window reader of the r09 record; the rest has not
 been judged on this database.
 
-The narrow revision has no routed database or sign-off yet. Its tree and global routing ran again
-with the balance lift (n05): setup +1.4 ps and no overflow after global routing, hold -8.7 ps at FF on
-one scan-shift path left for the ECO, and its worst port register +37.6 ps at FF after the tree on
-placement estimates, outside the window until the ECO's balance on the extraction judges it. Its
-detailed routing starts only once no other router runs (24 to 28 GB each, against the machine's
-47 GB); n05's was started after the base's ECO and killed by the kernel for memory in its first
-pass, with the base's sign-off runs beside it.
+The narrow revision is routed and judged but not signed off (n06, flow of 57f856f, on a new machine
+whose cache was empty): `signoff run signoff/jackdaw_prc_narrow.toml` on its final database ends
+SIGNOFF FAIL with 27 checks passed and two failed, signal slew (`electrical`, the loads of long nets
+that the ECO's slew move upsized but did not split) and clock-pin slew at TT (`clocks`, six count-bank
+register pins); both stand in `signoff/pending` with their figures. n06 ran one routed ECO round
+(`ECO_ROUNDS=1`) instead of the default two, since a second full route of the revision (about 100
+minutes) would not have ended inside the session. Its `[frozen]` check ran against the base's
+global-route database (`-D base_stage=grt`), since the base had no final database on that machine,
+and so did the pin comparison (`PINS_BASE_STAGE=grt`). Its own checks (floorplan, scan shift, idle
+ratio 7.09%, SLVT share 1.02%, views) pass on its final database. DRC-only runs with seeds 1 to 3
+passed on its GDS, besides the whole run's default draw (56 of its 280 windows each); which windows
+they judged together was not read.
+
+On the same machine the base's stages were rebuilt to global routing only (r11): synthesis,
+placement and the tree repeat r10 (the tree with 1,521 hold buffers against r10's 1,519), but global
+routing ends at -32.2 ps where r10's gave +0.9 ps, for a cause not yet found (the worst path carries
+a tree-stage hold buffer). So a rebuild of the base need not repeat r10's sign-off, which stands for
+r10's own database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
+(each revision about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one router
+at a time in 47 GB), more than one session, and has not run; it can only finish across sessions
+whose build cache survives, since each stage restarts from its own database.
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
 (synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
