@@ -147,7 +147,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        the plan's "no SLVT in clock buffers" no longer holds for those two; their leakage is inside
        the idle figure. Narrow revision: 7.09% on n06's final database with its SPEF (1.263 of 17.807
        mW at SS), macros 1.60 and 33.3 mW beside it (estimates), SLVT 1.02% of its final cells; its
-       ECO's SLVT swaps of clock drivers were taken back, so it has no SLVT clock buffer from them.
+       ECO's SLVT swaps of clock drivers were taken back, and none of its clock-tree buffers is SLVT (a
+       count of the final database's ``clkbuf``, ``delaybuf`` and ``balance`` cells by master).
    * - 13
      - Moderate
      - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core
