@@ -83,7 +83,7 @@ register pins); both stand in `signoff/pending` with their figures. n06 ran one 
 minutes) would not have ended inside the session. Its `[frozen]` check ran against the base's
 global-route database (`-D base_stage=grt`), since the base had no final database on that machine,
 and so did the pin comparison (`PINS_BASE_STAGE=grt`). Its own checks (floorplan, scan shift, idle
-ratio 7.09%, SLVT share 1.02%, views) pass on its final database. DRC-only runs with seeds 1 to 3
+ratio 7.09%, SLVT share 1.02%, views) pass on its final database. DRC-only runs with seeds 1 to 5
 passed on its GDS, besides the whole run's default draw (56 of its 280 windows each); which windows
 they judged together was not read.
 
