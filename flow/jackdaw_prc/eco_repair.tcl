@@ -301,6 +301,144 @@ proc strengthen_drivers {pins kind} {
     puts "eco: $kind slew, $upsized drivers upsized, $buffered buffers added"
 }
 
+# Give the SRAMs' clock pins a leaf buffer of their own where they share a leaf with registers
+# n06's clock-pin misses at TT (up to 75.1 ps at u_count_bank[3].compare_value[28] CLK) lay on three
+# leaves of clk_classify, each a BUFx16f with two count-bank SRAM clock pins of 25 fF (rclk and wclk)
+# beside four to eight registers: about 57 fF, of which 5 fF is wire. The SRAM pins read up to 110 ps
+# and the registers on the same wire up to 75 ps; the driver could grow no further. The SRAM pins move
+# behind a BUFx16f at their pins, which leaves the registers a light leaf.
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+proc isolate_macro_clock_pins {pins} {
+    global round block db macro_clock_buffer
+    set nets [dict create]
+    set others {}
+    foreach name $pins {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        set macro_pins {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_pins $iterm
+            } else {
+                incr registers
+            }
+        }
+        if {[llength $macro_pins] > 0 && $registers > 0} {
+            dict set nets [$net getName] [list $net $macro_pins]
+        } else {
+            lappend others $name
+        }
+    }
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry net macro_pins
+        set x 0
+        set y 0
+        foreach iterm $macro_pins {
+            set box [$iterm getBBox]
+            incr x [$box xCenter]
+            incr y [$box yCenter]
+        }
+        set inst [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] eco${round}_macro_clock_$count]
+        set output [odb::dbNet_create $block eco${round}_macro_clock_net_$count]
+        $output setSigType CLOCK
+        foreach iterm $macro_pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $inst setLocation [expr {$x / [llength $macro_pins]}] [expr {$y / [llength $macro_pins]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        puts "eco: clock leaf $name: [llength $macro_pins] SRAM clock pins behind $macro_clock_buffer [$inst getName]"
+        incr count
+    }
+    if {$count > 0} {
+        eco_restore_parasitics
+    }
+    return $others
+}
+
+# Split the loads of a wide data net by place, each group behind a buffer of its own at its centre
+# n06's data-slew misses at every corner lay on two nets of 80 and 96 loads (net4970, net3967), driven
+# by BUFx12f and BUFx24 placement buffers: 56 to 66 fF, and 354 ps of slew at SS on the routed wire. The
+# drive was not what limited it, so upsizing the driver or one buffer ahead of all the listed pins could
+# not mend it. The loads are halved along the longer side of their bounding box until each group has
+# at most split_loads of them; the groups' buffers then share the old net, placed at their groups' centres.
+set split_loads 12
+set split_buffer BUFx4_ASAP7_75t_R
+proc split_groups {loads} {
+    global split_loads
+    if {[llength $loads] <= $split_loads} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+proc split_net_by_place {net} {
+    global round block db split_buffer split_count
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set groups [split_groups $loads]
+    foreach group $groups {
+        set name eco${round}_split_$split_count
+        set inst [odb::dbInst_create $block [$db findMaster $split_buffer] $name]
+        set output [odb::dbNet_create $block eco${round}_split_net_$split_count]
+        $output setSigType SIGNAL
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load iterm load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        incr split_count
+    }
+    puts "eco: data net [$net getName] split, [llength $loads] loads behind [llength $groups] $split_buffer by place"
+}
+# Take the nets with more than split_loads loads out of a list of slew-miss pins and split them;
+# return the other pins
+proc split_wide_nets {pins} {
+    global block split_loads split_count
+    set split_count 0
+    set nets [dict create]
+    set others {}
+    foreach name $pins {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$loads > $split_loads} {
+            dict set nets [$net getName] $net
+        } else {
+            lappend others $name
+        }
+    }
+    dict for {name net} $nets {
+        split_net_by_place $net
+    }
+    if {[dict size $nets] > 0} {
+        eco_restore_parasitics
+    }
+    return $others
+}
+
 # Delay each hold endpoint that repair_timing leaves, where setup allows it
 proc buffer_hold_leftovers {round} {
     global eco_hold_margin
@@ -495,12 +633,12 @@ take_snapshot
 global_route -start_incremental
 eco_balance_ports
 eco_move_trunk_slew_pins [dict keys [clock_slew_misses $clock_slew_target]]
-strengthen_drivers [dict keys [clock_slew_misses $clock_slew_target]] clock
+strengthen_drivers [isolate_macro_clock_pins [dict keys [clock_slew_misses $clock_slew_target]]] clock
 set pins {}
 foreach corner $corners {
     lappend pins {*}[dict keys [slew_misses $corner]]
 }
-strengthen_drivers [lsort -unique $pins] data
+strengthen_drivers [split_wide_nets [lsort -unique $pins]] data
 if {[worst_slack slow max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }
