@@ -439,6 +439,84 @@ proc split_wide_nets {pins} {
     return $others
 }
 
+# Take out the hold buffers of earlier stages that sit on a path below the setup margin, where hold
+# allows it
+# An earlier stage's hold repair judged its buffer on its own parasitics. r11's global routing ended at
+# -32.2 ps on one endpoint, u_sequencer.enc_page[3] D, behind a tree-stage hold buffer (hold7739, HB4xp67,
+# 107 ps at SS), where the worst hold path through that buffer then had 51.1 ps of slack at FF and the
+# buffer gave 34.5 ps of it. A buffer goes only if every corner's worst hold path through it keeps the
+# hold margin once the buffer's own delay on that path is taken off, and none that drives a port.
+proc remove_needless_hold_buffers {} {
+    global block corners eco_setup_margin eco_hold_margin
+    # A path search frees the paths of the one before, so the setup paths are read out first
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        foreach point [get_property $path points] {
+            set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+            if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+                lappend candidates [list $inst $endpoint $slack]
+            }
+        }
+    }
+    set names {}
+    foreach candidate $candidates {
+        lassign $candidate inst endpoint slack
+        set name [$inst getName]
+        if {[lsearch -exact $names $name] >= 0} {
+            continue
+        }
+        set keep 0
+        set margins {}
+        foreach corner $corners {
+            set hold [find_timing_paths -path_delay min -through [get_pins $name/Y] -corner $corner -group_path_count 1 -endpoint_path_count 1]
+            if {$hold eq ""} {
+                continue
+            }
+            set arrival_a ""
+            set arrival_y ""
+            foreach hold_point [get_property $hold points] {
+                set pin_name [get_full_name [get_property $hold_point pin]]
+                if {$pin_name eq "$name/A"} {
+                    set arrival_a [get_property $hold_point arrival]
+                } elseif {$pin_name eq "$name/Y"} {
+                    set arrival_y [get_property $hold_point arrival]
+                }
+            }
+            if {$arrival_a eq "" || $arrival_y eq "" || [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+                set keep 1
+                continue
+            }
+            set left [expr {[get_property $hold slack] - ($arrival_y - $arrival_a)}]
+            lappend margins [format "%s %.1f" $corner $left]
+            if {$left < $eco_hold_margin} {
+                set keep 1
+            }
+        }
+        puts "eco: hold buffer $name ([[$inst getMaster] getName]) on a setup path to $endpoint ([format %.1f $slack] ps): hold without it [join $margins {, }] ps, [expr {$keep ? {kept} : {taken out}}]"
+        if {!$keep} {
+            lappend names $name
+        }
+    }
+    # The resizer's remove_buffers refuses the HB cells (RSZ-0097), so each goes by database edits:
+    # its output net's loads join its input net
+    foreach name $names {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return [llength $names]
+}
+
 # Delay each hold endpoint that repair_timing leaves, where setup allows it
 proc buffer_hold_leftovers {round} {
     global eco_hold_margin
@@ -639,6 +717,9 @@ foreach corner $corners {
     lappend pins {*}[dict keys [slew_misses $corner]]
 }
 strengthen_drivers [split_wide_nets [lsort -unique $pins]] data
+if {[worst_slack slow max] < $eco_setup_margin && [remove_needless_hold_buffers] > 0} {
+    eco_restore_parasitics
+}
 if {[worst_slack slow max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }
