@@ -125,11 +125,12 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        of ``clk`` within 25.7 ps (SS), 21.2 ps (TT) and 26.0 ps (FF) of the mean, and no register clock
        pin over 60 ps of slew at TT (53.2 ps worst). On r09's final database one register had been
        30.7 ps early at SS with 62.9 ps of clock slew, hung bare on a trunk net. On the narrow
-       revision's final database (n06) sign-off finds the port registers of ``clk`` within 29.4 ps
-       (SS), 30.0 ps (TT) and 32.2 ps (FF) of the mean, so FF is 2.2 ps outside this row's 30 ps
-       (inside sign-off's 55.6 ps bar), and six register clock pins over 60 ps at TT (75.1 ps worst),
-       a failing sign-off item in ``signoff/pending``; n06 ran one routed ECO round, not the default
-       two.
+       revision's final database (n07) sign-off finds the port registers of ``clk`` within 28.8 ps
+       (SS), 29.5 ps (TT) and 31.7 ps (FF) of the mean, so FF is 1.7 ps outside this row's 30 ps
+       (inside sign-off's 55.6 ps bar), and no register clock pin over 60 ps at TT (53.2 ps worst).
+       n06 had six register clock pins over 60 ps (75.1 ps worst) on three count-bank leaves where
+       an SRAM's two 25 fF clock pins shared the leaf; n07's ECO gave those SRAM pins a leaf buffer of
+       their own. The ECO's balance found no move for n07's late port registers in its second round.
    * - 12
      - Serious
      - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a
@@ -145,10 +146,10 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        ECO's last round swapped the leaf buffers of the count-bank SRAMs' read clock
        (``clkbuf_leaf_56`` and ``clkbuf_leaf_65_clk_classify``, BUFx24) to SLVT for clock slew, so
        the plan's "no SLVT in clock buffers" no longer holds for those two; their leakage is inside
-       the idle figure. Narrow revision: 7.09% on n06's final database with its SPEF (1.263 of 17.807
-       mW at SS), macros 1.60 and 33.3 mW beside it (estimates), SLVT 1.02% of its final cells; its
-       ECO's SLVT swaps of clock drivers were taken back, and none of its clock-tree buffers is SLVT (a
-       count of the final database's ``clkbuf``, ``delaybuf`` and ``balance`` cells by master).
+       the idle figure. Narrow revision: 7.08% on n07's final database with its SPEF (1.262 of 17.826
+       mW at SS), macros 1.60 and 33.3 mW beside it (estimates), SLVT 1.02% of its final cells (749
+       of 73,407); its ECO made no SLVT swap of a clock driver in its last round (no clock pin was
+       over), and its new SRAM clock buffers are LVT (BUFx16f, as the tree's). n06 gave 7.09%.
    * - 13
      - Moderate
      - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core

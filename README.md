@@ -35,7 +35,7 @@ models with the 10% derate, so it is an estimate.
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.11% VSS (estimate) | r10 sign-off |
 | Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r10 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.91% (1.22 of 17.62 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r10 final database |
-| Narrow revision at 55% | same targets | SIGNOFF FAIL on two items, both in `signoff/pending`: signal slew (30 pins over 320 ps at SS, worst 354.0 ps; 78 at FF, worst 379.1 ps, on the loads of one long net) and clock-pin slew at TT (75.1 ps, 6 of 12,693 pins over 60). Everything else passes: setup +8.3 ps at SS, hold +5.9 ps at FF and +15.1 ps at SS; port registers of `clk` 29.4 / 30.0 / 32.2 ps at SS / TT / FF (FF outside the specification's 30 ps, inside sign-off's 55.6 ps); IR 1.18% VDD, 1.04% VSS; 86.5 mW (68.9 mW macros); 73,369 cells, 61.9% at the end, SLVT 1.02%; idle ratio 7.09% (1.26 of 17.81 mW at SS; macros 1.60 and 33.3 mW beside it); 0 router markers, DRC deck and LVS pass; pins equal to the base's (all estimates where they rest on the SRAMs' models) | n06 sign-off, own checks |
+| Narrow revision at 55% | same targets | SIGNOFF PASS, 29 checks passed, `signoff/pending` empty: setup +9.9 ps at SS, hold +6.1 ps at FF and +14.6 ps at SS; port registers of `clk` 28.8 / 29.5 / 31.7 ps at SS / TT / FF (FF 1.7 ps outside the specification's 30 ps, inside sign-off's 55.6 ps); clock-pin slew 53.2 ps worst at TT; signal slew 306 ps worst (limit 320); IR 1.18% VDD, 1.47% VSS; 86.5 mW; 73,407 cells, 61.9% at the end, SLVT 1.02%; idle ratio 7.08% (1.26 of 17.83 mW at SS; macros 1.60 and 33.3 mW beside it); 0 router markers, DRC deck (default draw, 56 of 280 windows) and LVS pass; pins equal to the base's (timing and power figures are estimates, resting on the SRAMs' models) | n07 sign-off, own checks |
 
 ## Status
 
@@ -49,9 +49,10 @@ The base outline is signed off: `signoff run signoff/jackdaw_prc.toml` on r10's 
 figures written with `--record` rather than compared), with
 `signoff/pending` empty. Every timing and power figure in it rests on the SRAMs' typical-only
 models with the 10% derate, so those figures are estimates. The run's record figures are in
-`runs/signoff.csv`. The narrow revision is not signed off (see below), so the release is not made.
-r10's final database no longer exists (the machine was replaced), and the base has not been routed
-again since.
+`runs/signoff.csv`. The release is not made: the base's sign-off stands for a database that no longer
+exists, and neither revision has been through `make signoff` from a clean checkout.
+r10's final database no longer exists (the machine was replaced). The base has been routed again on
+this machine (r12, 0 router markers) and its ECO has not finished since.
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
@@ -74,24 +75,32 @@ draw and DRC-only runs with seeds 1 to 6 (each with its own `--out`) found no ma
 judged about 201 of the 294 windows by the scratch window reader of the r09 record; the rest has not
 been judged on this database.
 
-The narrow revision is routed and judged but not signed off (n06, flow of 57f856f, on a new machine
-whose cache was empty): `signoff run signoff/jackdaw_prc_narrow.toml` on its final database ends
-SIGNOFF FAIL with 27 checks passed and two failed, signal slew (`electrical`, the loads of long nets
-that the ECO's slew move upsized but did not split) and clock-pin slew at TT (`clocks`, six count-bank
-register pins); both stand in `signoff/pending` with their figures. n06 ran one routed ECO round
-(`ECO_ROUNDS=1`) instead of the default two, since a second full route of the revision (about 100
-minutes) would not have ended inside the session. Its `[frozen]` check ran against the base's
-global-route database (`-D base_stage=grt`), since the base had no final database on that machine,
-and so did the pin comparison (`PINS_BASE_STAGE=grt`). Its own checks (floorplan, scan shift, idle
-ratio 7.09%, SLVT share 1.02%, views) pass on its final database. DRC-only runs with seeds 1 to 5
-passed on its GDS, besides the whole run's default draw (56 of its 280 windows each); which windows
-they judged together was not read.
+The narrow revision is signed off on its own database: `signoff run signoff/jackdaw_prc_narrow.toml
+-D base_stage=grt` on n07's final database (flow of dcb19ac) ends SIGNOFF PASS, 29 checks passed in
+both modes and five not applicable (no antenna rules in the kit, no rebuilt view, no hardened block,
+no fault list, and the record's figures written with `--record`), with `signoff/pending` empty. n06
+had failed on signal slew and clock-pin slew; their causes (load groups of 74 to 96 pins on one
+placement buffer, and count-bank SRAM clock pins of 25 fF sharing a leaf with registers) and the ECO
+moves that mend them (split such nets by place; give the SRAM clock pins a leaf buffer of their own)
+are in the n07 record. n07's ECO resumed at round 1 from n06's routed round-0 database
+(`ECO_FIRST_ROUND=1`), so its database was not made by one plain `make`; `make signoff` from a clean
+checkout has not run for it. Its `[frozen]` check and pin comparison read the base's global-route
+database, since the base has no final database on this machine. Its port registers of `clk` end
+31.7 ps from the mean at FF, 1.7 ps outside the specification's 30 ps (sign-off's own bar is 55.6 ps).
+Its own checks (floorplan, scan shift, idle ratio 7.08%, SLVT share 1.02%, views) pass on its final
+database. Only the whole run's default DRC draw (56 of 280 windows) judged n07's GDS; n06's GDS had
+passed seeds 1 to 5 as well.
 
-On the same machine the base's stages were rebuilt to global routing only (r11): synthesis,
-placement and the tree repeat r10 (the tree with 1,521 hold buffers against r10's 1,519), but global
-routing ends at -32.2 ps where r10's gave +0.9 ps, for a cause not yet found (the worst path carries
-a tree-stage hold buffer). So a rebuild of the base need not repeat r10's sign-off, which stands for
-r10's own database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
+On the same machine the base's stages were rebuilt (r11, r12): synthesis, placement and the tree
+repeat r10 (the tree with 1,521 hold buffers against r10's 1,519), but global routing ends at -32.2 ps
+on one endpoint where r10's gave +0.9 ps. That endpoint carries a tree-stage hold buffer (107 ps at SS)
+that its hold paths no longer need (51.1 ps of hold slack at FF with it, 34.5 ps of it the buffer's);
+why r10's run differed is not known. The ECO now takes out such hold buffers where every corner keeps
+its hold margin without them (commit dcb19ac; r12 record). Detailed routing of the base ended with 0
+markers (r12, 86 minutes). A scratch run of the base's ECO round 0 on r12's routed database took that
+buffer out and needed no setup repair after it; the base's ECO of record had not finished when this
+was written. So a rebuild of the base need not repeat r10's sign-off, which stands for r10's own
+database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
 (each revision about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one router
 at a time in 47 GB), more than one session, and has not run; it can only finish across sessions
 whose build cache survives, since each stage restarts from its own database.
