@@ -98,8 +98,10 @@ that its hold paths no longer need (51.1 ps of hold slack at FF with it, 34.5 ps
 why r10's run differed is not known. The ECO now takes out such hold buffers where every corner keeps
 its hold margin without them (commit dcb19ac; r12 record). Detailed routing of the base ended with 0
 markers (r12, 86 minutes). A scratch run of the base's ECO round 0 on r12's routed database took that
-buffer out and needed no setup repair after it; the base's ECO of record had not finished when this
-was written. So a rebuild of the base need not repeat r10's sign-off, which stands for r10's own
+buffer out and needed no setup repair after it. The base's ECO of record then ran one routed round
+(0 markers): its extraction reads setup +4.9 ps at SS, hold -5.0 ps at FF and nine data-slew pins
+over 320 ps at SS (329.5 ps worst), so its second routed round, final stage and sign-off are still to
+run. So a rebuild of the base need not repeat r10's sign-off, which stands for r10's own
 database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
 (each revision about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one router
 at a time in 47 GB), more than one session, and has not run; it can only finish across sessions
