@@ -128,15 +128,25 @@ own-checks: $(FLOW_OUT)/final.odb views
 	exit $$status
 
 # every result from the checkout, both revisions' whole sign-off, then the own checks on each
+# The base is built to its placement first, since the revision takes its netlist and scan order; then
+# both revisions build side by side, their detailed routers one at a time by the flow's router lock,
+# and each line of their output starts with the revision's name. The sign-off runs write their figures
+# to runs/signoff.csv.
 signoff_blocks := jackdaw_prc jackdaw_prc_narrow
 
 signoff:
-	@status=0; \
+	@set -o pipefail; status=0; \
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc place || status=1; \
+	pids=""; \
 	for block in $(signoff_blocks); do \
-		$(MAKE) --no-print-directory FLOW_BLOCK=$$block final views || { echo "signoff: $$block not built"; status=1; }; \
+		{ $(MAKE) --no-print-directory FLOW_BLOCK=$$block final views 2>&1 | sed -u "s/^/$$block: /"; } & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+		wait $$pid || { echo "signoff: a revision was not built"; status=1; }; \
 	done; \
 	for block in $(signoff_blocks); do \
-		signoff run signoff/$$block.toml -j $(THREADS) --out build/signoff/$$block || status=1; \
+		signoff run signoff/$$block.toml -j $(THREADS) --out build/signoff/$$block --record || status=1; \
 	done; \
 	for block in $(signoff_blocks); do \
 		$(MAKE) --no-print-directory FLOW_BLOCK=$$block own-checks || status=1; \

@@ -5,10 +5,14 @@ FLOW_BLOCK ?= jackdaw_prc
 # r09 and n06 ran every stage at ten (r10 all but two ECO steps); detailed routing needs 24 to 28 GB at
 # ten, so only one router runs at a time on a 47 GB machine.
 FLOW_THREADS ?= 10
+# One detailed router at a time on the machine, in the routing stage and in the ECO's routing steps
+# The router needs 22 to 28 GB at ten threads (r12, n07), so two side by side would overrun 47 GB;
+# the lock lets both revisions' other stages run beside it.
+FLOW_ROUTER_LOCK ?= /tmp/jackdaw_prc.router.lock
 FLOW_OUT := build/$(FLOW_BLOCK)
 YOSYS ?= yosys
 OPENROAD ?= openroad
-export FLOW_BLOCK FLOW_THREADS
+export FLOW_BLOCK FLOW_THREADS FLOW_ROUTER_LOCK
 
 # Block scripts and settings
 # The narrow revision (FLOW_BLOCK=jackdaw_prc_narrow) runs the base's block scripts, with its own
@@ -63,10 +67,12 @@ eco: $(FLOW_OUT)/eco.odb
 # Renew a stage's hash only when the content of its inputs changed
 # build/ is a link to a cache whose dates say nothing about the checkout, so each stage follows
 # the content of its inputs and only the hash file's date, which is rewritten on a change alone.
+# Both revisions' builds run side by side in 'make signoff' and both read the base's synthesis hash, so
+# each writes its own temporary file.
 $(FLOW_OUT)/%.hash: flow-force
 	@mkdir -p $(FLOW_OUT)/logs
-	@sha256sum $(flow_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(flow_$*_inputs) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: $* inputs changed"; fi
 
 # Order the hashes after the stages that they follow
 $(FLOW_OUT)/floorplan.hash: $(FLOW_OUT)/synth.v
@@ -101,8 +107,12 @@ $(FLOW_OUT)/synth.v: flow-force
 	@cmp -s build/jackdaw_prc/synth.v $@ || cp build/jackdaw_prc/synth.v $@
 endif
 
-$(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grt.odb $(FLOW_OUT)/route.odb: $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.hash
+$(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.hash
 	$(call flow_openroad,$*) flow/lib/$*.tcl
+
+# Detailed routing waits for the machine's router lock
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.hash
+	flock $(FLOW_ROUTER_LOCK) $(call flow_openroad,route) flow/lib/route.tcl
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
 	$(call flow_openroad,final) flow/lib/finish.tcl

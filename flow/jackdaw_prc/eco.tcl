@@ -12,8 +12,13 @@ proc run_step {script log settings} {
         set ::env($name) $value
     }
     set start [clock seconds]
-    exec [info nameofexecutable] -no_init -no_splash -threads $thread_count -exit -log $out_dir/logs/$log.log \
-        flow/jackdaw_prc/$script.tcl >@ stdout 2>@ stderr
+    # Detailed routing waits for the machine's router lock (see flow/flow.mk)
+    set command [list [info nameofexecutable] -no_init -no_splash -threads $thread_count -exit \
+        -log $out_dir/logs/$log.log flow/jackdaw_prc/$script.tcl]
+    if {$script eq "eco_route"} {
+        set command [linsert $command 0 flock $::env(FLOW_ROUTER_LOCK)]
+    }
+    exec {*}$command >@ stdout 2>@ stderr
     puts "eco: $log took [expr {([clock seconds] - $start + 30) / 60}] min"
 }
 
@@ -44,9 +49,11 @@ proc route_changes {round} {
         ECO_DESTROY_PINS ""]
     if {!([info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL))} {
         run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
+        stamp_round [expr {$round + 1}]
         return
     }
     if {![catch {run_step eco_route eco_route_$round [dict merge $settings {ECO_DESTROY_ALL 0}]} message]} {
+        stamp_round [expr {$round + 1}]
         return
     }
     set pins [stopped_pins $out_dir/logs/eco_route_$round.log]
@@ -55,6 +62,7 @@ proc route_changes {round} {
     }
     puts "eco: routing stopped on [llength $pins] pins without an access point ([join $pins {, }]); their nets lose their wires and are routed again"
     if {![catch {run_step eco_route eco_route_${round}_pins [dict merge $settings [list ECO_DESTROY_ALL 0 ECO_DESTROY_PINS $pins]]} message]} {
+        stamp_round [expr {$round + 1}]
         return
     }
     set pins [stopped_pins $out_dir/logs/eco_route_${round}_pins.log]
@@ -63,6 +71,41 @@ proc route_changes {round} {
     }
     puts "eco: routing stopped again on [join $pins {, }]; every net is routed again from its guide"
     run_step eco_route eco_route_${round}_all [dict merge $settings {ECO_DESTROY_ALL 1}]
+    stamp_round [expr {$round + 1}]
+}
+
+# Mark a routed round's database with the ECO's input hash, so that a stopped ECO can resume
+# A routed round takes 75 to 100 min at ten threads; a build stopped between rounds goes on from the
+# last routed database whose stamp names the same inputs, and never from one of other inputs.
+proc eco_inputs {} {
+    global out_dir
+    set channel [open $out_dir/eco.hash]
+    set inputs [read $channel]
+    close $channel
+    return $inputs
+}
+proc stamp_round {round} {
+    global out_dir
+    set channel [open $out_dir/eco_$round.stamp w]
+    puts -nonewline $channel [eco_inputs]
+    close $channel
+}
+proc stamped_round {} {
+    global out_dir
+    set inputs [eco_inputs]
+    set last 0
+    foreach stamp [glob -nocomplain $out_dir/eco_*.stamp] {
+        if {![regexp {eco_(\d+)\.stamp$} $stamp -> round] || ![file exists $out_dir/eco_$round.odb]} {
+            continue
+        }
+        set channel [open $stamp]
+        set same [expr {[read $channel] eq $inputs}]
+        close $channel
+        if {$same && $round > $last} {
+            set last $round
+        }
+    }
+    return $last
 }
 
 # Repair and route until every target is met or the rounds run out
@@ -72,13 +115,20 @@ proc route_changes {round} {
 # each (54 min at four threads for its first pass on 50 changed nets of r07's database). r10's first round
 # left hold at -1.6 ps at FF and two clock pins over 60 ps at TT on its extraction, so a second round runs.
 # ECO_FIRST_ROUND resumes an ECO whose earlier rounds have routed: round N starts from eco_N.odb.
+# Without it, the ECO resumes from its last routed round of the same inputs, if there is one.
 set eco_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
 set first_round 0
 set database $out_dir/route.odb
-if {[info exists ::env(ECO_FIRST_ROUND)] && $::env(ECO_FIRST_ROUND) > 0} {
+if {!([info exists ::env(ECO_FIRST_ROUND)] && $::env(ECO_FIRST_ROUND) ne "")} {
+    set ::env(ECO_FIRST_ROUND) [stamped_round]
+    if {$::env(ECO_FIRST_ROUND) > 0} {
+        puts "eco: eco_$::env(ECO_FIRST_ROUND).odb was routed from the same inputs, the ECO resumes there"
+    }
+}
+if {$::env(ECO_FIRST_ROUND) > 0} {
     set first_round $::env(ECO_FIRST_ROUND)
     set database $out_dir/eco_$first_round.odb
     if {![file exists $database]} {

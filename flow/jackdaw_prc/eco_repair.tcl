@@ -19,12 +19,19 @@ foreach corner $corners {
 # Limits and margins (ps)
 # Pins within the slew margin of the Liberty limit of 320 ps are repaired too, and the timer lists them
 # through a tighter design limit. Clock pins are held to sign-off's 60 ps at TT.
+# Each routed round routes every net again, so the next extraction differs from the one repaired on.
+# On r12, between round 0's repaired database (on round 0's extraction) and round 1's extraction: slews
+# at SS rose by 15 ps at the 95th percentile of the pins over 250 ps, and by 36 ps on one net whose nine
+# pins stood at 293 ps and ended at 329.5 ps; setup at SS fell by up to 10.7 ps on the paths within
+# 40 ps; hold at FF fell by more than 6 ps on 121 of 16,647 endpoints within 40 ps, by up to 11.6 ps
+# where no clock changed (up to 27.6 ps behind the round's clock edits). The margins (slew 310 ps, hold
+# 6 ps, setup 5 ps until then) are set to cover the rises that routing alone made.
 set data_slew_limit 320
-set data_slew_target 310
+set data_slew_target 290
 set clock_slew_limit 60
 set clock_slew_target 56
-set eco_hold_margin 6
-set eco_setup_margin 5
+set eco_hold_margin 8
+set eco_setup_margin 10
 set port_window 27e-12
 set_max_transition $data_slew_target [current_design]
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
@@ -606,8 +613,8 @@ if {$round == 0} {
         }
     }
 
-    # Take back the swaps that drive a pin beyond the slew margin (ps); the Liberty limit is 320 ps
-    set slew_margin 300
+    # Take back the swaps that drive a pin beyond the repair's slew target; the Liberty limit is 320 ps
+    set slew_margin $data_slew_target
     set restored 0
     foreach name [dict keys $swapped] {
         lassign [dict get $swapped $name] inst master

@@ -104,8 +104,11 @@ over 320 ps at SS (329.5 ps worst), so its second routed round, final stage and 
 run. So a rebuild of the base need not repeat r10's sign-off, which stands for r10's own
 database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
 (each revision about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one router
-at a time in 47 GB), more than one session, and has not run; it can only finish across sessions
-whose build cache survives, since each stage restarts from its own database.
+at a time in 47 GB), more than one session; it can only finish across sessions whose build cache
+survives. It builds both revisions side by side once the base is placed, with their detailed routers
+one at a time under the flow's router lock (`FLOW_ROUTER_LOCK`), and a stopped ECO resumes from its
+last routed round of the same inputs (each routed round's database carries a stamp of the ECO's input
+hash), so a stop loses at most the stage or round that was running.
 
 The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
 (synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
