@@ -86,7 +86,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        the block
      - Bench passes. No stall path in placed timing (r03), after the tree and global routing
        (r05, setup +1.0 ps), or in sign-off's setup on r07's final database (+11.0 ps worst) and on
-       r09's (+8.0 ps worst at SS) and r10's (+7.5 ps worst at SS, whole sign-off in both modes).
+       r09's (+8.0 ps worst at SS) and r10's (+7.5 ps worst at SS, whole sign-off in both modes), and
+       on r13's (+30.1 ps worst at SS) and the narrow revision's n07 (+9.9 ps worst at SS).
    * - 8
      - Moderate
      - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
@@ -121,9 +122,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Met on the base outline. A balance step after the tree moves the late and early groups at the
        roots of their branches and then single registers, giving a moved register a buffer of its own
        and never a bare trunk net, and the ECO stage balances the port registers again on the
-       extraction of the routed database. On r10's final database sign-off finds every port register
-       of ``clk`` within 25.7 ps (SS), 21.2 ps (TT) and 26.0 ps (FF) of the mean, and no register clock
-       pin over 60 ps of slew at TT (53.2 ps worst). On r09's final database one register had been
+       extraction of the routed database. On r13's final database sign-off finds every port register
+       of ``clk`` within 24.9 ps (SS), 21.9 ps (TT) and 22.7 ps (FF) of the mean, and no register clock
+       pin over 60 ps of slew at TT (37.0 ps worst); r10's had given 25.7, 21.2 and 26.0 ps. On r09's final database one register had been
        30.7 ps early at SS with 62.9 ps of clock slew, hung bare on a trunk net. On the narrow
        revision's final database (n07) sign-off finds the port registers of ``clk`` within 28.8 ps
        (SS), 29.5 ps (TT) and 31.7 ps (FF) of the mean, so FF is 1.7 ps outside this row's 30 ps
@@ -140,9 +141,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        as an estimate. SLVT is kept out of flops, clock gates and clock buffers, and leakage is
        budgeted.
      - Idle-ratio script on both outlines, from ``+test=workload`` and ``+test=idle``
-     - Base only: 6.91% on r10's final database with its SPEF (1.217 of 17.619 mW at SS), with
-       macros at 1.60 mW idle and 33.3 mW under load reported beside it (estimates); r09 gave 6.63%
-       and r07 6.82%. SLVT is 1.13% of r10's final cells. Two clock buffers are SLVT since r10: the
+     - Base: 6.90% on r13's final database with its SPEF (1.217 of 17.635 mW at SS), with
+       macros at 1.60 mW idle and 33.3 mW under load reported beside it (estimates); r10 gave 6.91%,
+       r09 6.63% and r07 6.82%. SLVT is 1.16% of r13's final cells (1.13% of r10's). On r10 two clock buffers are SLVT since r10: the
        ECO's last round swapped the leaf buffers of the count-bank SRAMs' read clock
        (``clkbuf_leaf_56`` and ``clkbuf_leaf_65_clk_classify``, BUFx24) to SLVT for clock slew, so
        the plan's "no SLVT in clock buffers" no longer holds for those two; their leakage is inside
@@ -203,8 +204,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - ``out_ready`` enables the page-out register and its skid mux directly. Its fan-out is
        budgeted in the about 600 ps left after the 450 ps input delay.
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
-     - Bench passes. ``out_ready`` paths meet at placement (r03) and on the final databases of r07
-       r09 and r10, where sign-off's setup passes at SS on every path (+11.0, +8.0 and +7.5 ps worst).
+     - Bench passes. ``out_ready`` paths meet at placement (r03) and on the final databases of r07,
+       r09, r10 and r13 and the narrow revision's n07, where sign-off's setup passes at SS on every
+       path (+11.0, +8.0, +7.5, +30.1 and +9.9 ps worst).
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,

@@ -6,19 +6,19 @@ jackdaw_prc,bench_idle_start_ns,131
 jackdaw_prc,bench_workload_cycles,32000
 jackdaw_prc,bench_workload_end_ns,35715
 jackdaw_prc,bench_workload_start_ns,131
-jackdaw_prc,cell_area_um2,10727
+jackdaw_prc,cell_area_um2,10731.3
 jackdaw_prc,core_area_um2,26013.1
 jackdaw_prc,die_area_um2,27464.1
 jackdaw_prc,excepted_endpoints,612
 jackdaw_prc,exceptions,10
-jackdaw_prc,hold_slack_ns,0.006096
+jackdaw_prc,hold_slack_ns,0.005213
 jackdaw_prc,max_delays_ns,1.111
 jackdaw_prc,period_ns,1.111
-jackdaw_prc,power_mw,86.2726
-jackdaw_prc,setup_slack_ns,0.00752
+jackdaw_prc,power_mw,86.287
+jackdaw_prc,setup_slack_ns,0.030131
 jackdaw_prc,synth_cells,71095
 jackdaw_prc,timed_endpoints,53048
-jackdaw_prc,wire_length_um,517226
+jackdaw_prc,wire_length_um,519707
 jackdaw_prc_narrow,bench_cycles_per_page,588
 jackdaw_prc_narrow,bench_idle_cycles,32000
 jackdaw_prc_narrow,bench_idle_end_ns,35715

@@ -7,34 +7,35 @@ classes, and streams the encoded page to the write-path compressor. A host write
 aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 at 900 MHz with 12 SRAM macros, and
 the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a narrower outline.
 
-![Base outline, final database of run r09](doc/images/jackdaw_prc_r09_final.png)
+![Base outline, final database of run r13](doc/images/jackdaw_prc_r13_final.png)
 
-The picture is the final database of the base outline from run r09 (see `runs/index.rst`): the page
+The picture is the final database of the base outline from run r13 (see `runs/index.rst`): the page
 buffer's two SRAM columns on the west, the count banks in the centre, page-in pins west, page-out
 pins east, APB, clocks and scan south, and the power straps over all.
 
 ## Targets and results
 
-Figures come from the run named beside them. Sign-off figures are from `signoff run` on r10's final
-database with its own extraction; every timing and power figure rests on the SRAMs' typical-only
-models with the 10% derate, so it is an estimate.
+Figures come from the run named beside them. Sign-off figures are from `signoff run` on r13's final
+database (base) and n07's (narrow revision), each with its own extraction; every timing and power
+figure rests on the SRAMs' typical-only models with the 10% derate, so it is an estimate. These are
+not the release's figures: the release run (`make signoff` from a clean checkout) has not finished.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +7.5 ps at SS; hold +6.1 ps at FF, +10.1 ps at SS | r10 sign-off |
-| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r10 sign-off bench, gatesim |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +30.1 ps at SS; hold +5.2 ps at FF, +12.5 ps at SS | r13 sign-off |
+| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r13 sign-off bench, gatesim |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count) | r01 |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,258 placed at the end | r10 sign-off |
-| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.1% at the end | r10 sign-off |
-| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r10 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 25.7 ps at SS (`u_packer.out_data[2]`), 21.2 ps at TT and 26.0 ps at FF (`u_core_reset.port_q`), all late; sign-off's own bar of 55.6 ps passes too | r10 sign-off |
-| Clock-pin slew | at most 60 ps at typical | 53.2 ps worst (`u_count_bank[3].write_entry_value[25]`), no pin over (r09: 62.9 ps, one pin) | r10 sign-off |
-| SLVT share | at most 28% of cells | 1.13% of the final cells (829 of 73,258) | r10 final database |
-| Global-route overflow | none | 0 (M2 51.1%) | r10 |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and seeds 1 to 6, about 201 of 294 windows) and GDS comparison pass | r10 sign-off |
-| Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.11% VSS (estimate) | r10 sign-off |
-| Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r10 sign-off |
-| Idle power | at most 15% of full-load standard-cell power | 6.91% (1.22 of 17.62 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r10 final database |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,302 placed at the end | r13 sign-off |
+| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.1% at the end | r13 sign-off |
+| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r13 own checks |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 24.9 ps at SS (`u_packer.out_data[2]`), 21.9 ps at TT and 22.7 ps at FF (`u_core_reset.port_q`), all late; sign-off's own bar of 55.6 ps passes too | r13 sign-off |
+| Clock-pin slew | at most 60 ps at typical | 37.0 ps worst (`u_ingest.ready_was`), no pin over | r13 sign-off |
+| SLVT share | at most 28% of cells | 1.16% of the final cells | r13 own checks |
+| Global-route overflow | none | 0 | r11 (r13's global-route database) |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw, 59 of 294 windows) and GDS comparison pass; r10's GDS had also passed seeds 1 to 6 (about 201 windows) | r13 sign-off |
+| Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.07% VSS (estimate) | r13 sign-off |
+| Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r13 sign-off |
+| Idle power | at most 15% of full-load standard-cell power | 6.90% (1.217 of 17.635 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r13 own checks |
 | Narrow revision at 55% | same targets | SIGNOFF PASS, 29 checks passed, `signoff/pending` empty: setup +9.9 ps at SS, hold +6.1 ps at FF and +14.6 ps at SS; port registers of `clk` 28.8 / 29.5 / 31.7 ps at SS / TT / FF (FF 1.7 ps outside the specification's 30 ps, inside sign-off's 55.6 ps); clock-pin slew 53.2 ps worst at TT; signal slew 306 ps worst (limit 320); IR 1.18% VDD, 1.47% VSS; 86.5 mW; 73,407 cells, 61.9% at the end, SLVT 1.02%; idle ratio 7.08% (1.26 of 17.83 mW at SS; macros 1.60 and 33.3 mW beside it); 0 router markers, DRC deck (default draw, 56 of 280 windows) and LVS pass; pins equal to the base's (timing and power figures are estimates, resting on the SRAMs' models) | n07 sign-off, own checks |
 
 ## Status
@@ -43,16 +44,20 @@ The RTL is frozen at commit 58a9155 (`rtl/` unchanged since). From then on an RT
 reason from a report, a review or a failing test. The bench covers 99.3% of the RTL's lines and
 98.7% of its branches, and coverage runs in CI.
 
-The base outline is signed off: `signoff run signoff/jackdaw_prc.toml` on r10's final database
-(flow of commit a32986f) ends SIGNOFF PASS, 29 checks passed in both modes and five not applicable
-(no frozen list, no antenna rules in the kit, no rebuilt view, no hardened block, and the record's
-figures written with `--record` rather than compared), with
-`signoff/pending` empty. Every timing and power figure in it rests on the SRAMs' typical-only
+The base outline is signed off on r13's final database: `signoff run signoff/jackdaw_prc.toml`
+(flow of commit 08a6805, its ECO resumed at round 1 from r12's routed round 0) ends SIGNOFF PASS, 29
+checks passed in both modes and five not applicable (no frozen list, no antenna rules in the kit, no
+rebuilt view, no hardened block, and the record's figures written with `--record` rather than
+compared), with `signoff/pending` empty, and every own check of the base passes and catches its
+planted fault on that database. Every timing and power figure in it rests on the SRAMs' typical-only
 models with the 10% derate, so those figures are estimates. The run's record figures are in
-`runs/signoff.csv`. The release is not made: the base's sign-off stands for a database that no longer
-exists, and neither revision has been through `make signoff` from a clean checkout.
-r10's final database no longer exists (the machine was replaced). The base has been routed again on
-this machine (r12, 0 router markers) and its ECO has not finished since.
+`runs/signoff.csv`. r10's earlier sign-off stands for a database that no longer exists.
+
+The release is not made. Its run, `make signoff` in a clean checkout of commit bcaea31, started in
+the session of r13 and had routed the base (stage `route`) when that session ended; it goes on in the
+next session from the stages that its build cache holds. Commit bcaea31 also changed the ECO's
+margins (data-slew target 290 ps, hold 8 ps, setup 10 ps; see the ECO's comments and the r13 record),
+so the release's ECO differs from r13's, whose databases were made with the earlier margins.
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
