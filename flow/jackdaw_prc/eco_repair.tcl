@@ -254,9 +254,13 @@ proc larger_master {master} {
 }
 
 # Upsize the driver of each listed pin, or buffer the pins where the driver cannot grow
+# Database objects are taken from the timer's by sta::sta_to_db_*, never by name: the timer's full
+# name of a net or cell such as upd_value[113] lacks the escapes of the database's (upd_value\[113\]),
+# so a lookup by name found nothing (the release run's first round 0 stopped so at the 290 ps target).
 proc strengthen_drivers {pins kind} {
     global round
     set loads [dict create]
+    set drivers [dict create]
     foreach name $pins {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
@@ -268,6 +272,9 @@ proc strengthen_drivers {pins kind} {
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         }
         set key [expr {$driver eq "" ? "port:[get_full_name [get_nets -of_objects $pin]]" : [get_full_name [get_cells -of_objects $driver]]}]
+        if {$driver ne ""} {
+            dict set drivers $key [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        }
         # Take every load of a driver whose own pin is over
         if {[get_property $pin direction] ne "output"} {
             dict lappend loads $key $name
@@ -281,7 +288,7 @@ proc strengthen_drivers {pins kind} {
     set buffered 0
     set unsized [dict create]
     dict for {key names} $loads {
-        set inst [[ord::get_db_block] findInst $key]
+        set inst [expr {[dict exists $drivers $key] ? [dict get $drivers $key] : "NULL"}]
         set larger [expr {$inst eq "NULL" ? "" : [larger_master [[$inst getMaster] getName]]}]
         if {$larger ne ""} {
             $inst swapMaster $larger
@@ -320,7 +327,7 @@ proc isolate_macro_clock_pins {pins} {
     set nets [dict create]
     set others {}
     foreach name $pins {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
         set macro_pins {}
         set registers 0
         foreach iterm [$net getITerms] {
@@ -429,7 +436,12 @@ proc split_wide_nets {pins} {
     set nets [dict create]
     set others {}
     foreach name $pins {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        # A port over the target has no pin; strengthen_drivers takes it
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [set net [sta::sta_to_db_net [get_nets -of_objects $pin]]] eq "NULL"} {
+            lappend others $name
+            continue
+        }
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
         if {$loads > $split_loads} {
             dict set nets [$net getName] $net
@@ -654,7 +666,7 @@ proc speed_clock_drivers {target} {
         if {$driver eq ""} {
             continue
         }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set master [$inst getMaster]
         if {[lsearch -exact -index 0 $swapped $inst] >= 0 || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
             continue
