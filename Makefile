@@ -130,13 +130,14 @@ own-checks: $(FLOW_OUT)/final.odb views
 # every result from the checkout, both revisions' whole sign-off, then the own checks on each
 # The base is built to its placement first, since the revision takes its netlist and scan order; then
 # both revisions build side by side, their detailed routers one at a time by the flow's router lock,
-# and each line of their output starts with the revision's name. The sign-off runs write their figures
+# and each line of their output starts with the revision's name. If either build fails, nothing is
+# signed off (the own checks would start that build again). The sign-off runs write their figures
 # to runs/signoff.csv.
 signoff_blocks := jackdaw_prc jackdaw_prc_narrow
 
 signoff:
 	@set -o pipefail; status=0; \
-	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc place || status=1; \
+	$(MAKE) --no-print-directory FLOW_BLOCK=jackdaw_prc place || { echo "signoff: the base was not placed"; exit 1; }; \
 	pids=""; \
 	for block in $(signoff_blocks); do \
 		{ $(MAKE) --no-print-directory FLOW_BLOCK=$$block final views 2>&1 | sed -u "s/^/$$block: /"; } & \
@@ -145,6 +146,7 @@ signoff:
 	for pid in $$pids; do \
 		wait $$pid || { echo "signoff: a revision was not built"; status=1; }; \
 	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: no sign-off run, since a revision was not built"; exit 1; fi; \
 	for block in $(signoff_blocks); do \
 		signoff run signoff/$$block.toml -j $(THREADS) --out build/signoff/$$block --record || status=1; \
 	done; \
