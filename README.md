@@ -138,7 +138,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (15 minutes 40 seconds in a clean clone of commit 05781ca on this machine, beside three DRC-only sign-off runs; 14 minutes 6 seconds for 799e552, 27 to 30 minutes in earlier landings) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 36 seconds in a clean clone of commit dc371ac on this machine, beside a detailed route; 15 minutes 40 seconds for 05781ca, 27 to 30 minutes in earlier landings) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
@@ -154,7 +154,7 @@ stand in `signoff/pending`.
 | `make idle-ratio` | Idle over workload standard-cell power at SS on the final netlist, limit 15% |
 | `make slvt-share` | SLVT share of the final cells, limit 28% |
 | `make congestion-map` | Track usage per layer from the routed database |
-| `make signoff` | Both revisions from the checkout, the whole sign-off of each (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`), then each revision's own checks: on the base every check and its planted fault and the pin comparison of both final databases, on the revision its floorplan check, scan shift, idle ratio, SLVT share and views check |
+| `make signoff` | Both revisions from the checkout (side by side once the base is placed, one detailed router at a time; it stops if either build fails), the whole sign-off of each, with `--record` (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`), then each revision's own checks: on the base every check and its planted fault and the pin comparison of both final databases, on the revision its floorplan check, scan shift, idle ratio, SLVT share and views check |
 
 Each own check is seen to fail once on a planted fault: `check-floorplan-fault`, `scan-shift-fault`,
 `idle-ratio-fault`, `slvt-share-fault`, `views-check-fault`, `compare-pins-fault` (a moved north pin,
