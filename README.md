@@ -53,11 +53,16 @@ planted fault on that database. Every timing and power figure in it rests on the
 models with the 10% derate, so those figures are estimates. The run's record figures are in
 `runs/signoff.csv`. r10's earlier sign-off stands for a database that no longer exists.
 
-The release is not made. Its run, `make signoff` in a clean checkout of commit bcaea31, started in
-the session of r13 and had routed the base (stage `route`) when that session ended; it goes on in the
-next session from the stages that its build cache holds. Commit bcaea31 also changed the ECO's
-margins (data-slew target 290 ps, hold 8 ps, setup 10 ps; see the ECO's comments and the r13 record),
-so the release's ECO differs from r13's, whose databases were made with the earlier margins.
+The release is not made. Its run (rel1 in the run records), `make signoff` in a clean checkout,
+started at commit bcaea31 in the session of r13; the base's ECO was started again at 5862105 after a
+fix that the run found (nets looked up by name), and `make signoff` stops on a failed build since
+dc371ac. When that session ended, the run's cache held both revisions routed with 0 markers and the
+base's first routed ECO round (0 markers, stamped for resuming), whose read gives setup +27.0 ps at
+SS, no slew miss and hold -6.4 ps at FF, so the base needs its second routed round; the revision's
+round 0 was repaired and waiting for the router. The run goes on in the next session from that
+cache. Commit bcaea31 also changed the ECO's margins (data-slew target 290 ps, hold 8 ps, setup
+10 ps; see the ECO's comments and the r13 record), so the release's ECO differs from r13's, whose
+databases were made with the earlier margins.
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
