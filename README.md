@@ -32,7 +32,7 @@ not the release's figures: the release run (`make signoff` from a clean checkout
 | Clock-pin slew | at most 60 ps at typical | 37.0 ps worst (`u_ingest.ready_was`), no pin over | r13 sign-off |
 | SLVT share | at most 28% of cells | 1.16% of the final cells | r13 own checks |
 | Global-route overflow | none | 0 | r11 (r13's global-route database) |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw, 59 of 294 windows, and DRC-only seeds 10, 15, 23, 12 and 14, windows not counted) and GDS comparison pass; r10's GDS had passed seeds 1 to 6 (about 201 windows) | r13 sign-off |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw, 59 of 294 windows, and DRC-only seeds 10, 15, 23, 12, 14 and 9, windows not counted) and GDS comparison pass; r10's GDS had passed seeds 1 to 6 (about 201 windows) | r13 sign-off |
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.07% VSS (estimate) | r13 sign-off |
 | Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r13 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.90% (1.217 of 17.635 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r13 own checks |
@@ -83,7 +83,7 @@ has not been repeated for r10, nor has `make signoff` from a clean checkout.
 The DRC deck judges 59 of the die's 294 windows a run. On r10's final GDS the whole run's default
 draw and DRC-only runs with seeds 1 to 6 (each with its own `--out`) found no marker, and together
 judged about 201 of the 294 windows by the scratch window reader of the r09 record; the rest has not
-been judged on that database. On r13's final GDS the default draw and seeds 10, 15, 23, 12 and 14
+been judged on that database. On r13's final GDS the default draw and seeds 10, 15, 23, 12, 14 and 9
 passed; which windows they judged was not counted.
 
 The narrow revision is signed off on its own database: `signoff run signoff/jackdaw_prc_narrow.toml
