@@ -2,10 +2,11 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all model cases bench four-state ci clean signoff own-checks scan-shift scan-shift-fault idle-ratio \
 	idle-ratio-fault slvt-share slvt-share-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
-	check-floorplan-narrow
+	check-floorplan-narrow drc-seed drc-windows
 
 # both revisions' final databases and views
 all:
@@ -110,6 +111,22 @@ netlist-check-fault: build/jackdaw_prc/synth.v
 congestion-map: $(FLOW_OUT)/route.odb
 	CONGESTION_DB=$(FLOW_OUT)/route.odb $(OPENROAD) -no_init -no_splash -exit scripts/congestion_shapes.tcl
 	python3 scripts/congestion_map.py $(FLOW_OUT)/route.congestion.txt $(FLOW_OUT)/images/route.congestion.png
+
+# one more draw of DRC windows on the final GDS: make FLOW_BLOCK=NAME DRC_SEED=N drc-seed
+# The sign-off's drc judges a fifth of a large die's 10 um windows, drawn by the seed; each seed's run
+# keeps its own folder, so that drc-windows can count the windows judged. Neither target builds: both
+# read the final GDS as it stands, so they can run beside a build of the other revision.
+DRC_SEED ?= 1
+DRC_THREADS ?= 4
+drc-seed:
+	signoff run signoff/$(FLOW_BLOCK).toml --only drc --seed $(DRC_SEED) -j $(DRC_THREADS) \
+		--out build/signoff/$(FLOW_BLOCK)_drc_seed$(DRC_SEED)
+
+# the windows that the sign-off run (seed 0) and every drc-seed run on the same GDS have judged
+drc_seed_runs = 0=build/signoff/$(FLOW_BLOCK) $(foreach run,$(wildcard build/signoff/$(FLOW_BLOCK)_drc_seed*),\
+	$(patsubst build/signoff/$(FLOW_BLOCK)_drc_seed%,%,$(run))=$(run))
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py build/$(FLOW_BLOCK)/final.gds $(drc_seed_runs)
 
 # the project's own checks on one revision, each run even when another fails
 # The base's list holds the planted faults and the pin comparison, which builds the revision to its
