@@ -32,7 +32,7 @@ not the release's figures: the release run (`make signoff` from a clean checkout
 | Clock-pin slew | at most 60 ps at typical | 37.0 ps worst (`u_ingest.ready_was`), no pin over | r13 sign-off |
 | SLVT share | at most 28% of cells | 1.16% of the final cells | r13 own checks |
 | Global-route overflow | none | 0 | r11 (r13's global-route database) |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw, 59 of 294 windows, and DRC-only seeds 10, 15, 23, 12, 14 and 9, windows not counted) and GDS comparison pass; r10's GDS had passed seeds 1 to 6 (about 201 windows) | r13 sign-off |
+| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and DRC-only seeds 9, 10, 12, 14, 15, 18 and 23: 233 of 294 windows judged, 61 not) and GDS comparison pass | r13 sign-off, DRC-only runs |
 | Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.07% VSS (estimate) | r13 sign-off |
 | Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r13 sign-off |
 | Idle power | at most 15% of full-load standard-cell power | 6.90% (1.217 of 17.635 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r13 own checks |
@@ -54,15 +54,18 @@ models with the 10% derate, so those figures are estimates. The run's record fig
 `runs/signoff.csv`. r10's earlier sign-off stands for a database that no longer exists.
 
 The release is not made. Its run (rel1 in the run records), `make signoff` in a clean checkout,
-started at commit bcaea31 in the session of r13; the base's ECO was started again at 5862105 after a
-fix that the run found (nets looked up by name), and `make signoff` stops on a failed build since
-dc371ac. When that session ended, the run's cache held both revisions routed with 0 markers and the
-base's first routed ECO round (0 markers, stamped for resuming), whose read gives setup +27.0 ps at
-SS, no slew miss and hold -6.4 ps at FF, so the base needs its second routed round; the revision's
-round 0 was repaired and waiting for the router. The run goes on in the next session from that
-cache. Commit bcaea31 also changed the ECO's margins (data-slew target 290 ps, hold 8 ps, setup
-10 ps; see the ECO's comments and the r13 record), so the release's ECO differs from r13's, whose
-databases were made with the earlier margins.
+started at commit bcaea31 and goes on across sessions from its build cache at the same flow inputs
+(5862105 from the base's ECO on; 5dda847 and f7f9cb5 change no flow input). The base's build of that
+run is complete: its ECO met every target after two routed rounds (0 router markers), and a sign-off
+run on its final database beside the build (`--out build/signoff/jackdaw_prc_pre`, not yet the
+run of `make signoff` itself) ended SIGNOFF PASS, 30 passed, with setup +22.7 ps at SS, hold +7.4 ps
+at FF and +12.8 ps at SS, port registers of `clk` within 24.7 ps, clock-pin slew 38.7 ps, signal
+slew 298.6 ps worst, IR 1.17% VDD and 1.07% VSS and 86.29 mW (estimates, resting on the SRAMs'
+models); its picture is `doc/images/jackdaw_prc_rel1_final.png`. When this session ended, the
+revision's second routed ECO round was running (its first read hold -3.8 ps at FF), and neither
+`make signoff`'s own sign-off runs nor the own checks had run. The release's ECO differs from r13's,
+whose databases were made with the ECO resumed at round 1 and earlier margins (data-slew target
+290 ps, hold 8 ps and setup 10 ps since bcaea31).
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
@@ -80,11 +83,15 @@ route ran by hand with the settings of `eco.tcl`, and rounds 1 and 2 through `ma
 `ECO_FIRST_ROUND`; a `make` from an empty build runs all three rounds in one `eco.tcl` session and
 has not been repeated for r10, nor has `make signoff` from a clean checkout.
 
-The DRC deck judges 59 of the die's 294 windows a run. On r10's final GDS the whole run's default
-draw and DRC-only runs with seeds 1 to 6 (each with its own `--out`) found no marker, and together
-judged about 201 of the 294 windows by the scratch window reader of the r09 record; the rest has not
-been judged on that database. On r13's final GDS the default draw and seeds 10, 15, 23, 12, 14 and 9
-passed; which windows they judged was not counted.
+The DRC deck judges 59 of the die's 294 windows a run, drawn by the seed and weighted towards windows
+that hold more signal wires. `make FLOW_BLOCK=NAME DRC_SEED=N drc-seed` runs a further draw in a
+folder of its own, and `make FLOW_BLOCK=NAME drc-windows` (`scripts/drc_windows.py`) places every
+run's window clips on the die's grid and counts the windows judged. On r13's final GDS the default
+draw and seeds 9, 10, 12, 14, 15, 18 and 23 found no marker and judged 233 of the 294 windows; on
+rel1's base GDS the default draw and seeds 1 to 4 found none and judged 177 (the rel1 record lists
+the later seeds). The windows not judged lie mostly over the SRAMs and along the west edge, where the
+weighted draw seldom falls, so no final GDS has had every window judged. On r10's final GDS
+the default draw and seeds 1 to 6 judged about 201 windows by an earlier scratch reader.
 
 The narrow revision is signed off on its own database: `signoff run signoff/jackdaw_prc_narrow.toml
 -D base_stage=grt` on n07's final database (flow of dcb19ac) ends SIGNOFF PASS, 29 checks passed in
@@ -160,6 +167,8 @@ stand in `signoff/pending`.
 | `make idle-ratio` | Idle over workload standard-cell power at SS on the final netlist, limit 15% |
 | `make slvt-share` | SLVT share of the final cells, limit 28% |
 | `make congestion-map` | Track usage per layer from the routed database |
+| `make drc-seed DRC_SEED=N` | A DRC-only sign-off run with another draw of windows on the final GDS, in `build/signoff/NAME_drc_seedN` (`FLOW_BLOCK` names the revision; builds nothing) |
+| `make drc-windows` | Counts the windows that the sign-off run and every `drc-seed` run on the same final GDS judged (`scripts/drc_windows.py`) |
 | `make signoff` | Both revisions from the checkout (side by side once the base is placed, one detailed router at a time; it stops if either build fails), the whole sign-off of each, with `--record` (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`), then each revision's own checks: on the base every check and its planted fault and the pin comparison of both final databases, on the revision its floorplan check, scan shift, idle ratio, SLVT share and views check |
 
 Each own check is seen to fail once on a planted fault: `check-floorplan-fault`, `scan-shift-fault`,
