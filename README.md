@@ -55,17 +55,21 @@ models with the 10% derate, so those figures are estimates. The run's record fig
 
 The release is not made. Its run (rel1 in the run records), `make signoff` in a clean checkout,
 started at commit bcaea31 and goes on across sessions from its build cache at the same flow inputs
-(5862105 from the base's ECO on; 5dda847 and f7f9cb5 change no flow input). The base's build of that
-run is complete: its ECO met every target after two routed rounds (0 router markers), and a sign-off
-run on its final database beside the build (`--out build/signoff/jackdaw_prc_pre`, not yet the
-run of `make signoff` itself) ended SIGNOFF PASS, 30 passed, with setup +22.7 ps at SS, hold +7.4 ps
-at FF and +12.8 ps at SS, port registers of `clk` within 24.7 ps, clock-pin slew 38.7 ps, signal
-slew 298.6 ps worst, IR 1.17% VDD and 1.07% VSS and 86.29 mW (estimates, resting on the SRAMs'
-models); its picture is `doc/images/jackdaw_prc_rel1_final.png`. When this session ended, the
-revision's second routed ECO round was running (its first read hold -3.8 ps at FF), and neither
-`make signoff`'s own sign-off runs nor the own checks had run. The release's ECO differs from r13's,
-whose databases were made with the ECO resumed at round 1 and earlier margins (data-slew target
-290 ps, hold 8 ps and setup 10 ps since bcaea31).
+(5862105 from the base's ECO on; later commits change no flow input). Both revisions' builds of that
+run are complete, every detailed route and ECO route with 0 router markers; the base's ECO met every
+target after two routed rounds, and the revision's ended with setup +4.0 ps at SS, under the ECO's
+own 10 ps margin. `make signoff`'s sign-off run of the base ended SIGNOFF PASS, 29 passed: setup
++22.7 ps at SS, hold +7.4 ps at FF and +12.8 ps at SS, port registers of `clk` within 24.7 ps,
+clock-pin slew 38.7 ps, signal slew 298.6 ps worst, IR 1.17% VDD and 1.07% VSS, 86.29 mW, 73,366
+cells at 57.1%. Its sign-off run of the revision ended SIGNOFF PASS, 29 passed (`[frozen]` against
+this run's base; a run beside it with the record compared gave 30): setup +4.0 ps, hold +7.8 ps at FF, port registers of
+`clk` 31.2 ps at FF (1.2 ps outside the specification's 30 ps), IR 1.45% VSS, 86.5 mW, 73,452 cells
+at 61.9%. Timing and power figures are estimates, resting on the SRAMs' models. The session stopped
+while `make signoff` ran the own checks, before `signoff run --release` on both; the base's scan shift, idle ratio (6.91%) and SLVT share (1.16%) passed on its final
+database by their own targets. Pictures: `doc/images/jackdaw_prc_rel1_final.png` and
+`doc/images/jackdaw_prc_narrow_rel1_final.png`. The release's ECO differs from r13's, whose
+databases were made with the ECO resumed at round 1 and earlier margins (data-slew target 290 ps,
+hold 8 ps and setup 10 ps since bcaea31).
 
 Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
 (`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
@@ -88,8 +92,8 @@ that hold more signal wires. `make FLOW_BLOCK=NAME DRC_SEED=N drc-seed` runs a f
 folder of its own, and `make FLOW_BLOCK=NAME drc-windows` (`scripts/drc_windows.py`) places every
 run's window clips on the die's grid and counts the windows judged. On r13's final GDS the default
 draw and seeds 9, 10, 12, 14, 15, 18 and 23 found no marker and judged 233 of the 294 windows; on
-rel1's base GDS the default draw and seeds 1 to 4 found none and judged 177 (the rel1 record lists
-the later seeds). The windows not judged lie mostly over the SRAMs and along the west edge, where the
+rel1's base GDS the default draw and seeds 1 to 14 found none and judged 247 of 294 (the rel1
+record lists the 47 others). The windows not judged lie mostly over the SRAMs and along the west edge, where the
 weighted draw seldom falls, so no final GDS has had every window judged. On r10's final GDS
 the default draw and seeds 1 to 6 judged about 201 windows by an earlier scratch reader.
 
