@@ -426,3 +426,9 @@ On the sustained workload, with ``out_ready`` high and no aborts, the block take
 ``clk`` cycles a page at every D, about 3.7 GB/s. The plan gives 620 to 810 cycles at D = 24 and about
 880 at D = 32 with the worst scan. The testbench prints the measured figure as
 ``FIGURE cycles_per_page N``.
+
+A page's stream keeps pace with the encoder, which reads four words of the page a cycle. If every
+beat of a stream transfers in the cycle in which it is first presented, ``out_last`` transfers at
+most H + 264 cycles after the cycle in which the first header beat is presented (271 cycles at
+D = 16). That is H header beats, 256 cycles for the 1,024 words and 8 cycles for the encoder
+pipeline. The testbench checks this on every such stream.

@@ -915,7 +915,8 @@ a plusarg.
      - Content
    * - ``+test=workload``
      - Sustained pages with ``out_ready`` high and no aborts. It prints ``FIGURE cycles_per_page N``
-       (``bench_cycles_per_page``, at most 1,000) and gives the activity for power.
+       (``bench_cycles_per_page``, at most 1,000) and gives the activity for power. Every beat is
+       taken at once, so every stream is held to the stream length of the interface document.
    * - ``+test=idle``
      - The same length with no page, for the idle ratio
    * - ``+test=aborts``
@@ -946,15 +947,40 @@ is not made yet.
 Besides the testbench, the four-state Icarus run (``make four-state``) checks on every cycle after
 both resets, held at their minimum lengths, that no control output is unknown, the floorplan check
 script (``make check-floorplan``) holds the placed design to the floorplan targets, and the sign-off
-command checks the rest. A scan shift simulation through every chain and the idle-ratio script are
-planned and not in the repository yet.
+command checks the rest. A scan shift simulation through every chain (``make scan-shift``) and the
+idle-ratio script (``make idle-ratio``) run on the final netlist, each with a planted fault that it
+must catch.
 
 Surviving mutants and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutant draws (seeds 1 and 2) pass their bars, but these mutants survive. Each is
-listed with the reason that no test from the ports catches it yet. None has been removed by a change
-of the design.
+The sign-off mutant check passes its bars on the default draw and on seeds 1 and 2. On the default
+draw the testbench catches 28 of 30 mutants over all modules and 18 of 20 in control logic, on
+seed 1 it catches 27 and 19, and on seed 2 26 and 19.
+
+The stream-length rule of the interface document (section Throughput) catches three mutants that
+used to survive, because each one slows the emit pass without changing the stream's content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Effect at the ports
+   * - ``prc_packer``: ``bypass`` stuck at 0 (default draw)
+     - A group that reaches an empty credit buffer waits there one cycle, so a credit returns after
+       9 cycles instead of 8 and the emit pass reads 8 groups in 9 cycles. Streams take 289 to 292
+       cycles against the limit of 271 at D = 16.
+   * - ``prc_encode``: ``credits[0]`` inverted in ``credits != 0`` (default draw)
+     - A read is held back whenever one credit is left, so the emit pass reads 7 groups in 8 cycles
+       and streams take 293 to 297 cycles. It was listed before as a change only in the spacing of
+       beats after back-pressure, which was wrong.
+   * - ``prc_packer``: ``gap_count != 0`` stuck at 1 (seed 2)
+     - The gap counter keeps counting down and wrapping through 0, so a header beat can leave only
+       one cycle in eight, and the first stream of the run takes 303 cycles.
+
+These mutants survive. Each is listed with the reason that no test from the ports catches it yet.
+None has been removed by a change of the design.
 
 .. list-table::
    :header-rows: 1
@@ -962,27 +988,35 @@ of the design.
 
    * - Mutant
      - Why it survives
-   * - ``prc_encode``: ``credits[0]`` inverted in ``credits != 0``
-     - Fewer reads are outstanding, so a beat can come about a cycle later after back-pressure. The
-       stream is unchanged and no port rule sets the spacing of beats.
-   * - ``prc_classify``: ``~rda_en`` stuck at 1 in ``drained``
+   * - ``prc_classify``: ``~rda_en`` stuck at 1 in ``drained`` (default draw)
      - Redundant in every state reachable from reset, because ``drained`` is already 0 in the only
        cycle where ``rda_en`` is high while draining.
-   * - Ingest unit clock inverted at its gate
+   * - Ingest unit clock inverted at its gate (default draw)
      - The ingest flops read only port registers on the free-running clock, so the inversion makes the
        unit report one cycle sooner and the block runs a cycle faster, with the same port behaviour.
-   * - ``prc_ingest``: ``head_first`` stuck at 0 in ``fill_malformed``
-     - Unreachable: a first beat is consumed only while the page state is idle or dropping.
-   * - ``prc_classify_lane``: bit 8 of a class counter stuck at 0 at the adder input
+   * - ``prc_classify_lane``: bit 8 of a class counter stuck at 0 at the adder input (default
+       draw)
      - Unreachable: the bit matters only on a 257th word, and a lane sees 256 words of a page.
+   * - ``prc_code_builder``: ``in_idle`` stuck at 0 in ``~in_idle`` (``bld_busy``, default draw)
+     - Changes only power. ``bld_busy`` is read only by the enables of the classifier and builder
+       clock gates, and through them by the root gate's enable, so all three gates stay open in
+       every cycle. While a unit waits, each register behind these gates either holds or reloads its
+       idle value (the builder waits in IDLE, and the classifier and the count banks wait with their
+       valid flags low), so no port changes. The mutant's runs pass, and its abort run prints every
+       page event in the same cycle as the runs of the redundant and unreachable mutants above,
+       which start from the same state. What it costs is idle power, because the ``clk`` tree never
+       stops. The testbench cannot see that, and ``make idle-ratio`` measures it on the final
+       netlist, not on a mutant.
+   * - ``prc_ingest``: ``head_first`` stuck at 0 in ``fill_malformed`` (an earlier draw)
+     - Unreachable: a first beat is consumed only while the page state is idle or dropping.
    * - Seed 2: class test of lane 0 with ``word[7]`` ignored, a class-count bit, the low bit of a
        sort weight
      - The 48 vector pages do not hold a word that tells them apart (for example 0x12340080 in
        lane 0). They need new page content in the generator, which is not written yet.
-   * - Seed 2: ``prc_sequencer`` window count loads 1 instead of 5, ``prc_packer`` ``gap_count != 0``
-       stuck at 1, ``prc_ingest`` ``index_after`` with ``beat_valid`` inverted; seed 1:
-       ``prc_packer`` ``bypass`` stuck at 0; the default draw of run r09's sign-off: ``prc_code_builder``
-       ``in_idle`` stuck at 0 in ``~in_idle`` (``bld_busy``)
+   * - Seed 2: ``prc_sequencer`` window count loads 1 instead of 5, ``prc_ingest``
+       ``index_after`` with ``beat_valid`` inverted; seed 1: count bank 1's write clock inverted,
+       ``prc_ingest`` ``&half_free`` stuck at 0 in ``half_available``, ``prc_sequencer`` reset
+       value of ``snap_req`` inverted, ``prc_ingest`` ``defer_tag`` loaded in every cycle
      - Not analysed yet.
 
 Known weaknesses, found by reading the RTL and not yet answered by a test:

@@ -18,6 +18,8 @@ module jackdaw_prc_tb;
   localparam int ABORT_LATENCY = 3;
   localparam int ABORT_WINDOW = 5;
   localparam int GAP_CYCLES = 8;
+  localparam int STREAM_GROUPS = 256;
+  localparam int STREAM_FILL = 8;
   localparam int PERIOD_LIMIT = 1000;
   localparam int MAX_IN_FLIGHT = 4;
 
@@ -191,6 +193,7 @@ module jackdaw_prc_tb;
   logic [47:0] expect_index [MAX_CONTENTS];
   int content_count;
   int dict_size;
+  int header_beats;
   string content_kind [MAX_CONTENTS];
   int kind_count;
   int mix_list [$];
@@ -210,6 +213,7 @@ module jackdaw_prc_tb;
   int seq_last_in [MAX_SEQ];
   int seq_notice [MAX_SEQ];
   int seq_open [MAX_SEQ];
+  bit seq_taken_at_once [MAX_SEQ];
   int seq_close [MAX_SEQ];
   int seq_done [MAX_SEQ];
   bit seq_stalled [MAX_SEQ];
@@ -247,6 +251,8 @@ module jackdaw_prc_tb;
   logic [255:0] prev_out_data;
   bit prev_out_last;
   int last_close_cycle;
+  int stream_checks;
+  int stream_longest;
 
   // Notices
   int trigger_count;
@@ -426,6 +432,7 @@ module jackdaw_prc_tb;
     seq_last_in[s] = -1;
     seq_notice[s] = -1;
     seq_open[s] = -1;
+    seq_taken_at_once[s] = 0;
     seq_close[s] = -1;
     seq_done[s] = -1;
     seq_stalled[s] = 0;
@@ -891,6 +898,7 @@ module jackdaw_prc_tb;
         end
         seq_state[s] = PAGE_OPEN;
         seq_open[s] = cycle;
+        seq_taken_at_once[s] = 1;
         stream_seq = s;
         stream_index = 0;
         stall_count = 0;
@@ -907,11 +915,15 @@ module jackdaw_prc_tb;
         fail($sformatf("page %0d beat %0d has out_last %0b, expected %0b", s, stream_index, out_last, expected_last));
       end
       out_transfer = out_ready;
+      if (!out_transfer) begin
+        seq_taken_at_once[s] = 0;
+      end
       if (out_transfer) begin
         if (out_last) begin
           seq_state[s] = PAGE_GAP;
           seq_close[s] = cycle;
           last_close_cycle = cycle;
+          check_stream_length(s);
         end else begin
           stream_index++;
         end
@@ -922,6 +934,25 @@ module jackdaw_prc_tb;
     prev_out_ready = out_ready;
     prev_out_data = out_data;
     prev_out_last = out_last;
+  endfunction
+
+  // A stream whose every beat is taken when first presented keeps pace with the emit pass
+  function automatic void check_stream_length(int s);
+    int length;
+    int limit;
+    if (!seq_taken_at_once[s] || reset_window) begin
+      return;
+    end
+    length = seq_close[s] - seq_open[s];
+    limit = header_beats + STREAM_GROUPS + STREAM_FILL;
+    stream_checks++;
+    if (length > stream_longest) begin
+      stream_longest = length;
+    end
+    if (length > limit) begin
+      fail($sformatf("page %0d took %0d cycles from its first beat to out_last with every beat taken at once, over %0d", s,
+                     length, limit));
+    end
   endfunction
 
   function automatic void advance_oldest();
@@ -1292,7 +1323,6 @@ module jackdaw_prc_tb;
   task automatic load_vectors();
     logic [31:0] value;
     string name;
-    int header_beats;
     int fd;
     string line;
     string kind;
@@ -1546,6 +1576,9 @@ module jackdaw_prc_tb;
       if (period > PERIOD_LIMIT) begin
         fail($sformatf("%0d cycles per page, over the limit of %0d", period, PERIOD_LIMIT));
       end
+    end
+    if (stream_checks == 0) begin
+      fail("no stream of the workload had every beat taken at once");
     end
     check_counters("workload");
   endtask
@@ -2198,6 +2231,8 @@ module jackdaw_prc_tb;
     expect_last_size = 0;
     expect_malformed = 0;
     commit_count = 0;
+    stream_checks = 0;
+    stream_longest = 0;
     pcycle = 0;
     apb_reset_low = 0;
     apb_release_pcycle = -100;
@@ -2259,6 +2294,8 @@ module jackdaw_prc_tb;
     if (!judging) begin
       fail("the core reset never took effect, so nothing was judged");
     end
+    $display("%s: %0d streams had every beat taken at once, the longest ran %0d cycles to out_last (limit %0d)", test_name,
+             stream_checks, stream_longest, header_beats + STREAM_GROUPS + STREAM_FILL);
     $display("%s: %0d pages, %0d notices, %0d core resets, ended at cycle %0d", test_name, seq_count, notice_count,
              core_reset_total, cycle);
     end_run();
