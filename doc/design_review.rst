@@ -87,7 +87,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Bench passes. No stall path in placed timing (r03), after the tree and global routing
        (r05, setup +1.0 ps), or in sign-off's setup on r07's final database (+11.0 ps worst) and on
        r09's (+8.0 ps worst at SS) and r10's (+7.5 ps worst at SS, whole sign-off in both modes), and
-       on r13's (+30.1 ps worst at SS) and the narrow revision's n07 (+9.9 ps worst at SS).
+       on r13's (+30.1 ps worst at SS) and the narrow revision's n07 (+9.9 ps worst at SS). The
+       release run rel1 gives +22.7 ps worst at SS on the base and +4.0 ps on the revision.
    * - 8
      - Moderate
      - An all-zero page fills no slot, yet every slot gets a code, and an empty slot holding 0
@@ -132,6 +133,10 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        n06 had six register clock pins over 60 ps (75.1 ps worst) on three count-bank leaves where
        an SRAM's two 25 fF clock pins shared the leaf; n07's ECO gave those SRAM pins a leaf buffer of
        their own. The ECO's balance found no move for n07's late port registers in its second round.
+       The release run rel1 gives 24.7 / 23.3 / 24.0 ps at SS / TT / FF on the base (clock-pin slew
+       38.7 ps worst) and 28.7 / 29.2 / 31.2 ps on the revision (53.3 ps), so the revision's FF
+       figure is 1.2 ps outside this row's 30 ps. Its balance step found no leaf move for the 44
+       late port registers.
    * - 12
      - Serious
      - The 12 macros leak 1.55 mW by the kit's placeholder Liberty, which alone exceeds 15% of a
@@ -151,6 +156,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        mW at SS), macros 1.60 and 33.3 mW beside it (estimates), SLVT 1.02% of its final cells (749
        of 73,407); its ECO made no SLVT swap of a clock driver in its last round (no clock pin was
        over), and its new SRAM clock buffers are LVT (BUFx16f, as the tree's). n06 gave 7.09%.
+       The release run rel1 gives 6.91% on the base (1.218 of 17.637 mW, SLVT 1.16% of 73,366 cells)
+       and 7.09% on the revision (1.264 of 17.822 mW, SLVT 1.02% of 73,452 cells), with macros at
+       1.602 and 33.322 mW beside both (estimates).
    * - 13
      - Moderate
      - Four SRAMs of 21.6 um with 10 um between them need 116.4 um, more than the 110 um core
@@ -206,7 +214,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - ``+test=backpressure``, clock-tree run (``out_ready`` paths)
      - Bench passes. ``out_ready`` paths meet at placement (r03) and on the final databases of r07,
        r09, r10 and r13 and the narrow revision's n07, where sign-off's setup passes at SS on every
-       path (+11.0, +8.0, +7.5, +30.1 and +9.9 ps worst).
+       path (+11.0, +8.0, +7.5, +30.1 and +9.9 ps worst), and on both final databases of the release
+       run rel1 (+22.7 ps on the base, +4.0 ps on the revision).
    * - D
      - Moderate
      - After an APB reset while the block is idle, the root gate is closed and no snapshot is sent,

@@ -7,140 +7,110 @@ classes, and streams the encoded page to the write-path compressor. A host write
 aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 at 900 MHz with 12 SRAM macros, and
 the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a narrower outline.
 
-![Base outline, final database of run r13](doc/images/jackdaw_prc_r13_final.png)
+![Base outline, final database of the release run rel1](doc/images/jackdaw_prc_rel1_final.png)
 
-The picture is the final database of the base outline from run r13 (see `runs/index.rst`): the page
-buffer's two SRAM columns on the west, the count banks in the centre, page-in pins west, page-out
-pins east, APB, clocks and scan south, and the power straps over all.
+The picture is the base outline's final database from the release run rel1: the page buffer's two
+SRAM columns on the west, the count banks in the centre, page-in pins west, page-out pins east, APB,
+clocks and scan south, and the power straps over all. The narrow revision's final database from the
+same run is in `doc/images/jackdaw_prc_narrow_rel1_final.png`.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from the release run rel1, `make signoff`
+in a clean checkout of that commit with an empty HOME and `build/` a link to a cache folder. Both
+revisions end SIGNOFF PASS:
+
+| Revision | Verdict | Not applicable, and why |
+|---|---|---|
+| `jackdaw_prc` | SIGNOFF PASS, 29 passed | frozen (the base freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view), levels (no hardened block), record (figures written with `--record`) |
+| `jackdaw_prc_narrow` | SIGNOFF PASS, 29 passed, `[frozen]` with 0 changes of logic, ports and pin order against the base's final database | antenna, rebuilt, levels, faults (no planted fault of its own), record |
+
+`signoff run --release` on each revision's final database of the same run ends SIGNOFF PASS with 30
+passed (the record compared with `runs/signoff.csv`), and `signoff/pending` is empty. The project's
+own checks ran on both final databases in the same run, and each planted fault was caught:
+
+| Own check | `jackdaw_prc` | `jackdaw_prc_narrow` |
+|---|---|---|
+| Four-state reset check (RTL) | pass, 317 checks, 0 unknown | the same RTL |
+| Floorplan check | 53 passed; a moved pin fails it | 54 passed |
+| Scan shift on the final netlist | pass; a cut and a swapped chain fail it | pass |
+| Idle ratio | 6.91%; every clock gate held open fails it (131.58%) | 7.09% |
+| SLVT share | 1.16%; every RVT cell swapped to SLVT fails it | 1.02% |
+| Views check | pass; the slow view read as the fast one fails it | pass |
+| Frozen netlist | | every stage starts from the base's netlist by hash; one resized inverter stops it |
+| Pin comparison | | pass; a moved north pin and two swapped east pins fail it |
+
+The run's stages were built across sessions from one build cache. `make signoff` started in the clean
+checkout at commit bcaea31. Commit 5862105 mended the ECO script while the run went on, so the ECO
+and the stages after it were built at its inputs, and no later commit up to the tag changed an input
+of the flow. Each stage's input hash therefore matched, no stage was built twice, and the run at the
+tag found every stage current and ran both sign-off runs and the own checks (rel1 in
+`runs/index.rst`).
+
+What is not signed off, or rests on less than a full check:
+
+- Every timing and power figure rests on the SRAMs' typical-only models with a 10% derate, so it is
+  an estimate. The SRAM macros are black boxes to DRC and LVS, taken as their LEF pins.
+- The narrow revision's port registers of `clk` are 31.2 ps from the mean clock arrival at FF, 1.2 ps
+  outside the specification's 30 ps. Sign-off's own bar (55.6 ps) passes, so no sign-off item is
+  open for it and it cannot stand in `signoff/pending`. The ECO's balance step found no leaf move
+  for its 44 late port registers.
+- The DRC deck judges a fifth of the die's windows a run, drawn by seed and weighted to windows with
+  more signal wires. On the base's final GDS the default draw and seeds 1 to 14 judged 247 of 294
+  windows, and on the revision's the default draw and seeds 1 to 3 judged 148 of 280, each run with
+  no marker. The rest, mostly over the SRAMs and along the west edge, have not been judged.
+- The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
+  no device. It has no antenna rules.
+- The narrow revision's setup margin at SS is 4.0 ps, under the ECO's own 10 ps target (the
+  specification asks for no negative slack).
 
 ## Targets and results
 
-Figures come from the run named beside them. Sign-off figures are from `signoff run` on r13's final
-database (base) and n07's (narrow revision), each with its own extraction; every timing and power
-figure rests on the SRAMs' typical-only models with the 10% derate, so it is an estimate. These are
-not the release's figures: the release run (`make signoff` from a clean checkout) has not finished.
+Both columns come from rel1 (`make signoff` at the tag): the sign-off runs and the own checks on each
+revision's final database and its own extraction. Figures marked (est.) rest on the SRAMs'
+typical-only models.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +30.1 ps at SS; hold +5.2 ps at FF, +12.5 ps at SS | r13 sign-off |
-| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and on both netlists | r13 sign-off bench, gatesim |
-| Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count) | r01 |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,302 placed at the end | r13 sign-off |
-| Starting utilization, aspect | 51%, 1.6 | 50.8%, aspect 1.602, core 204.12 x 127.44 um; 57.1% at the end | r13 sign-off |
-| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | r13 own checks |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 24.9 ps at SS (`u_packer.out_data[2]`), 21.9 ps at TT and 22.7 ps at FF (`u_core_reset.port_q`), all late; sign-off's own bar of 55.6 ps passes too | r13 sign-off |
-| Clock-pin slew | at most 60 ps at typical | 37.0 ps worst (`u_ingest.ready_was`), no pin over | r13 sign-off |
-| SLVT share | at most 28% of cells | 1.16% of the final cells | r13 own checks |
-| Global-route overflow | none | 0 | r11 (r13's global-route database) |
-| Detailed routing, DRC, LVS | clean | 0 router markers; sign-off's rule check, DRC deck (default draw and DRC-only seeds 9, 10, 12, 14, 15, 18 and 23: 233 of 294 windows judged, 61 not) and GDS comparison pass | r13 sign-off, DRC-only runs |
-| Static IR drop | 2% per rail | 1.17% VDD at a count-bank SRAM, 1.07% VSS (estimate) | r13 sign-off |
-| Power on the sustained workload | reported | 86.3 mW, of which 68.9 mW macros by the placeholder models (estimate) | r13 sign-off |
-| Idle power | at most 15% of full-load standard-cell power | 6.90% (1.217 of 17.635 mW at SS, both terms, with the SPEF view of the final database); macros 1.60 and 33.3 mW beside it (estimates) | r13 own checks |
-| Narrow revision at 55% | same targets | SIGNOFF PASS, 29 checks passed, `signoff/pending` empty: setup +9.9 ps at SS, hold +6.1 ps at FF and +14.6 ps at SS; port registers of `clk` 28.8 / 29.5 / 31.7 ps at SS / TT / FF (FF 1.7 ps outside the specification's 30 ps, inside sign-off's 55.6 ps); clock-pin slew 53.2 ps worst at TT; signal slew 306 ps worst (limit 320); IR 1.18% VDD, 1.47% VSS; 86.5 mW; 73,407 cells, 61.9% at the end, SLVT 1.02%; idle ratio 7.08% (1.26 of 17.83 mW at SS; macros 1.60 and 33.3 mW beside it); 0 router markers, DRC deck (default draw, 56 of 280 windows) and LVS pass; pins equal to the base's (timing and power figures are estimates, resting on the SRAMs' models) | n07 sign-off, own checks |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +22.7 ps at SS; hold +7.4 ps at FF, +12.8 ps at SS (est.) | setup +4.0 ps at SS; hold +7.8 ps at FF, +15.0 ps at SS (est.) |
+| Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and the final netlist | 588, the same netlist |
+| Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count; run r01) | the same netlist |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,366 at the end | 73,452 at the end |
+| Outline | die 27,140 to 27,790 um2 (base), 25,100 to 25,700 um2 (narrow) | 208.44 x 131.76 um, 27,464 um2 | 192.78 x 131.76 um, 25,401 um2 |
+| Starting utilization | 51% (base), 55% (narrow) | 50.8%, aspect 1.602; 57.1% at the end | 55.0%, core 188.46 x 127.44 um; 61.9% at the end |
+| Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | the same chains; the shift simulation passes on its final netlist |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 24.7 / 23.3 / 24.0 ps at SS / TT / FF | 28.7 / 29.2 / 31.2 ps at SS / TT / FF, so FF misses by 1.2 ps (sign-off's 55.6 ps passes) |
+| Clock-pin slew | at most 60 ps at typical | 38.7 ps worst | 53.3 ps worst |
+| Signal slew | at most 320 ps | 298.6 ps worst (FF) | 306.0 ps worst (FF) |
+| SLVT share | at most 28% of cells | 1.16% (852 of 73,366 cells) | 1.02% (749 of 73,452 cells) |
+| Global-route overflow | none | 0 on every layer | 0 on every layer |
+| Detailed routing, DRC, LVS | clean | 0 router markers on every route; DRC deck and GDS comparison pass | the same |
+| Static IR drop | 2% per rail | 1.17% VDD, 1.07% VSS (est.) | 1.18% VDD, 1.45% VSS (est.) |
+| Power on the sustained workload | reported | 86.29 mW at SS, of which 68.89 mW macros (est.) | 86.50 mW at SS, of which 68.91 mW macros (est.) |
+| Idle power | at most 15% of full-load standard-cell power | 6.91% (1.218 of 17.637 mW at SS, both terms, with the final database's SPEF); macros 1.602 and 33.322 mW beside it (est.) | 7.09% (1.264 of 17.822 mW); macros 1.602 and 33.322 mW (est.) |
+| Pins of the revision | west, north and south as the base's; east in the base's order at the base's y | | west 287, north 29 and south 102 pins equal to the base's by name, layer and rectangle; 260 east pins in the base's order at the base's y on the revision's edge; 12 macros in the base's places |
 
-## Status
+## How the design got here
 
 The RTL is frozen at commit 58a9155 (`rtl/` unchanged since). From then on an RTL change needs a
 reason from a report, a review or a failing test. The bench covers 99.3% of the RTL's lines and
-98.7% of its branches, and coverage runs in CI.
+98.7% of its branches, and coverage runs in CI. The surviving mutants and the known weaknesses that
+no test answers yet are listed in the specification, section "Surviving mutants and known weaknesses".
 
-The base outline is signed off on r13's final database: `signoff run signoff/jackdaw_prc.toml`
-(flow of commit 08a6805, its ECO resumed at round 1 from r12's routed round 0) ends SIGNOFF PASS, 29
-checks passed in both modes and five not applicable (no frozen list, no antenna rules in the kit, no
-rebuilt view, no hardened block, and the record's figures written with `--record` rather than
-compared), with `signoff/pending` empty, and every own check of the base passes and catches its
-planted fault on that database. Every timing and power figure in it rests on the SRAMs' typical-only
-models with the 10% derate, so those figures are estimates. The run's record figures are in
-`runs/signoff.csv`. r10's earlier sign-off stands for a database that no longer exists.
+The run records in `runs/index.rst` give each run that decided something, failed ones too. Sign-off
+closed class by class from r07 (routing, DRC, LVS, slack, clocks, electrical and IR open) through
+r10 and r13 on the base and n06 and n07 on the revision, which each passed sign-off on databases that
+were not made by one plain `make`. rel1 is the first run in which `make signoff` built both revisions
+from a clean checkout.
 
-The release is not made. Its run (rel1 in the run records), `make signoff` in a clean checkout,
-started at commit bcaea31 and goes on across sessions from its build cache at the same flow inputs
-(5862105 from the base's ECO on; later commits change no flow input). Both revisions' builds of that
-run are complete, every detailed route and ECO route with 0 router markers; the base's ECO met every
-target after two routed rounds, and the revision's ended with setup +4.0 ps at SS, under the ECO's
-own 10 ps margin. `make signoff`'s sign-off run of the base ended SIGNOFF PASS, 29 passed: setup
-+22.7 ps at SS, hold +7.4 ps at FF and +12.8 ps at SS, port registers of `clk` within 24.7 ps,
-clock-pin slew 38.7 ps, signal slew 298.6 ps worst, IR 1.17% VDD and 1.07% VSS, 86.29 mW, 73,366
-cells at 57.1%. Its sign-off run of the revision ended SIGNOFF PASS, 29 passed (`[frozen]` against
-this run's base; a run beside it with the record compared gave 30): setup +4.0 ps, hold +7.8 ps at FF, port registers of
-`clk` 31.2 ps at FF (1.2 ps outside the specification's 30 ps), IR 1.45% VSS, 86.5 mW, 73,452 cells
-at 61.9%. Timing and power figures are estimates, resting on the SRAMs' models. The session stopped
-while `make signoff` ran the own checks, before `signoff run --release` on both; the base's scan shift, idle ratio (6.91%) and SLVT share (1.16%) passed on its final
-database by their own targets. Pictures: `doc/images/jackdaw_prc_rel1_final.png` and
-`doc/images/jackdaw_prc_narrow_rel1_final.png`. The release's ECO differs from r13's, whose
-databases were made with the ECO resumed at round 1 and earlier margins (data-slew target 290 ps,
-hold 8 ps and setup 10 ps since bcaea31).
-
-Run r10 carries the fixes for r09's one failing item, a register clock pin at 62.9 ps of slew at TT
-(`u_core_reset.port_q`, which the tree stage's balance had hung bare on a trunk net): the balance step
-now gives a moved register a buffer of its own and never the bare trunk net, the tree is built
-without dummy loads (no port or skew target needed the 1,278 that the builder added; they were
-about 19% of the tree's power at the tree stage, an estimate), and the ECO's move for clock slew
-leaves clock gates alone. Its ECO ran two routed rounds: each incremental route stopped on scan SI
-pins without an access point (DRT-1231) and ended in a full route of every net from its guide, 0
-markers. The second round left the count-bank SRAMs' read clock at 61.0 ps at TT, and the last round
-now swaps such a driver to its SLVT twin, which keeps the layout and needs no routing (two leaf
-buffers of `clk_classify`). The record of r10 gives every step, including how its routed database,
-made before the balance lift of the tree stage, was compared with the current flow's global-route
-database (instances, places and connections equal) before the ECO went on from it. Round 0's full
-route ran by hand with the settings of `eco.tcl`, and rounds 1 and 2 through `make eco` with
-`ECO_FIRST_ROUND`; a `make` from an empty build runs all three rounds in one `eco.tcl` session and
-has not been repeated for r10, nor has `make signoff` from a clean checkout.
-
-The DRC deck judges 59 of the die's 294 windows a run, drawn by the seed and weighted towards windows
-that hold more signal wires. `make FLOW_BLOCK=NAME DRC_SEED=N drc-seed` runs a further draw in a
-folder of its own, and `make FLOW_BLOCK=NAME drc-windows` (`scripts/drc_windows.py`) places every
-run's window clips on the die's grid and counts the windows judged. On r13's final GDS the default
-draw and seeds 9, 10, 12, 14, 15, 18 and 23 found no marker and judged 233 of the 294 windows; on
-rel1's base GDS the default draw and seeds 1 to 14 found none and judged 247 of 294 (the rel1
-record lists the 47 others). The windows not judged lie mostly over the SRAMs and along the west edge, where the
-weighted draw seldom falls, so no final GDS has had every window judged. On r10's final GDS
-the default draw and seeds 1 to 6 judged about 201 windows by an earlier scratch reader.
-
-The narrow revision is signed off on its own database: `signoff run signoff/jackdaw_prc_narrow.toml
--D base_stage=grt` on n07's final database (flow of dcb19ac) ends SIGNOFF PASS, 29 checks passed in
-both modes and five not applicable (no antenna rules in the kit, no rebuilt view, no hardened block,
-no fault list, and the record's figures written with `--record`), with `signoff/pending` empty. n06
-had failed on signal slew and clock-pin slew; their causes (load groups of 74 to 96 pins on one
-placement buffer, and count-bank SRAM clock pins of 25 fF sharing a leaf with registers) and the ECO
-moves that mend them (split such nets by place; give the SRAM clock pins a leaf buffer of their own)
-are in the n07 record. n07's ECO resumed at round 1 from n06's routed round-0 database
-(`ECO_FIRST_ROUND=1`), so its database was not made by one plain `make`; `make signoff` from a clean
-checkout has not run for it. Its `[frozen]` check and pin comparison read the base's global-route
-database, since the base has no final database on this machine. Its port registers of `clk` end
-31.7 ps from the mean at FF, 1.7 ps outside the specification's 30 ps (sign-off's own bar is 55.6 ps).
-Its own checks (floorplan, scan shift, idle ratio 7.08%, SLVT share 1.02%, views) pass on its final
-database. Only the whole run's default DRC draw (56 of 280 windows) judged n07's GDS; n06's GDS had
-passed seeds 1 to 5 as well.
-
-On the same machine the base's stages were rebuilt (r11, r12): synthesis, placement and the tree
-repeat r10 (the tree with 1,521 hold buffers against r10's 1,519), but global routing ends at -32.2 ps
-on one endpoint where r10's gave +0.9 ps. That endpoint carries a tree-stage hold buffer (107 ps at SS)
-that its hold paths no longer need (51.1 ps of hold slack at FF with it, 34.5 ps of it the buffer's);
-why r10's run differed is not known. The ECO now takes out such hold buffers where every corner keeps
-its hold margin without them (commit dcb19ac; r12 record). Detailed routing of the base ended with 0
-markers (r12, 86 minutes). A scratch run of the base's ECO round 0 on r12's routed database took that
-buffer out and needed no setup repair after it. The base's ECO of record then ran one routed round
-(0 markers): its extraction reads setup +4.9 ps at SS, hold -5.0 ps at FF and nine data-slew pins
-over 320 ps at SS (329.5 ps worst), so its second routed round, final stage and sign-off are still to
-run. So a rebuild of the base need not repeat r10's sign-off, which stands for r10's own
-database. `make signoff` from a clean checkout needs about 10 to 11 hours of this machine
-(each revision about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one router
-at a time in 47 GB), more than one session; it can only finish across sessions whose build cache
-survives. It builds both revisions side by side once the base is placed, with their detailed routers
-one at a time under the flow's router lock (`FLOW_ROUTER_LOCK`), and a stopped ECO resumes from its
-last routed round of the same inputs (each routed round's database carries a stamp of the ECO's input
-hash), so a stop loses at most the stage or round that was running.
-
-The stages took about 2 hours 40 minutes in r09 from synthesis to the final database on this machine
-(synthesis under a minute, placement 10 minutes, clock tree 6, global routing 4, detailed routing 62 on
-ten threads, ECO stage with its full second route about 85, final stage and views 10). r10's ECO took
-longer: round 0's incremental route stopped after 43 minutes and round 1's two incremental attempts
-after 41 each, and the full routes took 169 minutes at four threads (round 0) and 68 at ten (round 1).
-Since commit 57f856f an ECO round routes every net from its guide at once, which is where each of
-r10's rounds ended; the two incremental attempts that r10 ran (flow of a32986f) run only with
-`ECO_INCREMENTAL=1`. r10's figures therefore come from the earlier sequence, and a rebuild takes the
-full route directly.
+`make signoff` needs about 10 to 11 hours of this machine, more than one session: each revision takes
+about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, and only one detailed router runs at
+a time in 47 GB, under the flow's router lock (`FLOW_ROUTER_LOCK`). It builds both revisions side by
+side once the base is placed. Each stage reruns only when its inputs' content changes, and a stopped
+ECO resumes from its last routed round of the same inputs (each routed round's database carries a
+stamp of the ECO's input hash), so a stop loses at most the stage or round that was running. Each ECO
+round routes every net again from its guide, which is where the incremental routes of earlier runs
+ended (`ECO_INCREMENTAL=1` restores them).
 
 ## Tools
 
