@@ -173,6 +173,10 @@ page's first beat in the cycle after ``in_last``.
   ``in_last``),
 * for up to 4 cycles after ``in_valid`` rises on an idle block, while the clock tree wakes up.
 
+A page holds its half from its first beat at least until the first beat of its stream is presented,
+unless a notice or a malformed ``in_last`` drops it earlier. While two such pages are in the block,
+the first beat of a third page is not accepted.
+
 Malformed pages
 ~~~~~~~~~~~~~~~
 

@@ -852,8 +852,9 @@ decoder written from this section. ``model/gen_cases.py`` writes the test pages 
 streams at D = 16, 24 and 32 into ``tests/cases/``, and decodes every stream before writing it.
 Run ``make model`` for the model's self-test and ``make cases`` to write the vectors again.
 
-The 48 pages of seed 1 start with ten directed pages, one of each kind below, and then take the
-eight random kinds in turn (five pages each of the first six, four each of the last two).
+The 49 pages of seed 1 start with ten directed pages, then take the eight random kinds in turn (five
+pages each of the first six, four each of the last two), and end with the directed page
+close_weights. That page was added last, so that the earlier pages kept their contents.
 
 .. list-table::
    :header-rows: 1
@@ -882,6 +883,10 @@ eight random kinds in turn (five pages each of the first six, four each of the l
      - Several values per index spread over the four banks, so merges and bank order matter
    * - line_sizes
      - Lines of very different sizes, for the offsets and the packer alignment
+   * - close_weights
+     - Weights at which a change of one moves a Huffman merge: eight values counted twice, a raw
+       class weight of 3 that enters the sorted list ninth, four sign4 words in lane 1 and two raw
+       words in lane 0 whose low halfword is 0x0080
    * - small_int
      - Small signed integers, mostly 4 and 8 bit
    * - pointers
@@ -922,7 +927,8 @@ a plusarg.
    * - ``+test=aborts``
      - Notices at every step of a page: offered, accepted, in each half, stream open, each cycle of
        the gap after ``out_last``, in the cycle of a first beat, while waiting at page-in through a
-       wake and a core reset, and two pages with the same page number in flight
+       wake and a core reset, two pages with the same page number in flight, and a notice for the
+       second of two such pages after the first was committed
    * - ``+test=backpressure``
      - Long and random low ``out_ready``, on incompressible pages too
    * - ``+test=malformed``
@@ -931,14 +937,14 @@ a plusarg.
      - APB traffic during pages, every counter after idle, an APB reset in idle
    * - ``+test=core_reset``
      - A core reset alone, in mid-ingest, mid-classify and mid-emit, and an access in the first cycle
-       after it
+       after it. STATUS is read during the count table clear after each reset and must show busy.
    * - ``+test=apb_reset``
      - An APB reset alone, in mid-traffic, and an access in the first cycle after it
    * - ``+test=both_resets``
      - Both resets together at their minimum lengths from a random start state
    * - ``+test=patterns``
      - The directed pages (lane distances, takeovers, all-zero page, few repeated values, length
-       limit)
+       limit, close weights)
 
 The testbench picks the expected streams by the DICT register, so each run works at any D. The
 sign-off bench runs at the configured D = 16 only, because it may not override parameters. The
@@ -956,30 +962,45 @@ Surviving mutants and known weaknesses
 
 The sign-off mutant check passes its bars on the default draw and on seeds 1 and 2. On the default
 draw the testbench catches 28 of 30 mutants over all modules and 18 of 20 in control logic, on
-seed 1 it catches 27 and 19, and on seed 2 26 and 19.
+seed 1 it catches 27 and 19, and on seed 2 30 and 20.
 
-The stream-length rule of the interface document (section Throughput) catches three mutants that
-used to survive, because each one slows the emit pass without changing the stream's content.
+These tests were added for mutants that used to survive. Each one checks a rule of this
+specification or of the interface document.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Effect at the ports
+     - Test that catches it
    * - ``prc_packer``: ``bypass`` stuck at 0 (default draw)
-     - A group that reaches an empty credit buffer waits there one cycle, so a credit returns after
-       9 cycles instead of 8 and the emit pass reads 8 groups in 9 cycles. Streams take 289 to 292
-       cycles against the limit of 271 at D = 16.
+     - Stream length (interface document, section Throughput). A group that reaches an empty credit
+       buffer waits there one cycle, so a credit returns after 9 cycles instead of 8 and streams
+       take 289 to 292 cycles against the limit of 271 at D = 16.
    * - ``prc_encode``: ``credits[0]`` inverted in ``credits != 0`` (default draw)
-     - A read is held back whenever one credit is left, so the emit pass reads 7 groups in 8 cycles
-       and streams take 293 to 297 cycles. It was listed before as a change only in the spacing of
-       beats after back-pressure, which was wrong.
+     - Stream length. A read is held back whenever one credit is left, so the emit pass reads 7
+       groups in 8 cycles and streams take 293 to 297 cycles.
    * - ``prc_packer``: ``gap_count != 0`` stuck at 1 (seed 2)
-     - The gap counter keeps counting down and wrapping through 0, so a header beat can leave only
-       one cycle in eight, and the first stream of the run takes 303 cycles.
+     - Stream length. The gap counter keeps wrapping through 0, so a header beat can leave only one
+       cycle in eight, and the first stream of the run takes 303 cycles.
+   * - Lane 0 low-zero test with ``word[7]`` ignored, bit 2 of lane 1's sign4 count at the class
+       sum, bit 0 of a weight written to position 8 of the sorted list (seed 2)
+     - The close_weights page. Its two words with low halfword 0x0080 in lane 0 move one class
+       count, its four sign4 words in lane 1 read as none, and its raw class weight of 3 enters the
+       list at position 8 and reads as 2. Each change moves a merge, so the code lengths in the
+       header differ.
+   * - ``prc_sequencer``: bit 2 of the next ``window_count`` inverted (seed 2)
+     - A notice for the second of two pages with one number, while it streams and after the first
+       was committed. The count never settles at 0, so the first page's window keeps reopening and
+       the notice also matches it. The second page's abort is then deferred a cycle, and
+       ``out_abort`` comes in t+4 instead of t+3. The aborts run sends it at three beats, so that one
+       of them falls in a cycle where the window is open.
+   * - ``prc_ingest``: ``beat_valid`` inverted in ``index_after`` (seed 2)
+     - The page-in rule that a third page waits while two pages hold the halves (interface document,
+       section Page-in). The beat count runs on idle cycles instead of beats, so ``in_ready`` does
+       not fall at beat 127 and the next first beat is taken while both halves are held.
 
-These mutants survive. Each is listed with the reason that no test from the ports catches it yet.
+These mutants survive. Each is listed with the reason that no test from the ports catches it.
 None has been removed by a change of the design.
 
 .. list-table::
@@ -1009,15 +1030,30 @@ None has been removed by a change of the design.
        netlist, not on a mutant.
    * - ``prc_ingest``: ``head_first`` stuck at 0 in ``fill_malformed`` (an earlier draw)
      - Unreachable: a first beat is consumed only while the page state is idle or dropping.
-   * - Seed 2: class test of lane 0 with ``word[7]`` ignored, a class-count bit, the low bit of a
-       sort weight
-     - The 48 vector pages do not hold a word that tells them apart (for example 0x12340080 in
-       lane 0). They need new page content in the generator, which is not written yet.
-   * - Seed 2: ``prc_sequencer`` window count loads 1 instead of 5, ``prc_ingest``
-       ``index_after`` with ``beat_valid`` inverted; seed 1: count bank 1's write clock inverted,
-       ``prc_ingest`` ``&half_free`` stuck at 0 in ``half_available``, ``prc_sequencer`` reset
-       value of ``snap_req`` inverted, ``prc_ingest`` ``defer_tag`` loaded in every cycle
-     - Not analysed yet.
+   * - Count bank 1's write clock inverted at the macro (seed 1)
+     - Changes only timing inside the bank. The write lands on the falling edge after the update
+       register loads, half a cycle early. The only read that could see the difference falls on the
+       rising edge of the normal write, and there the bank takes the entry from its last-write
+       register (section Count banks). The scan reads only after the pipelines have drained.
+   * - ``prc_ingest``: ``&half_free`` stuck at 0 in ``half_available`` (seed 1)
+     - It can only hold ``in_ready`` low one cycle longer, never let a beat in. It needs a first beat
+       that waits in the skid buffer until both halves are free at once, with the last beat of its
+       own two-beat page behind it. The interface lets ``in_ready`` fall at any point, so no port rule
+       tells it apart.
+   * - ``prc_sequencer``: reset value of ``snap_req`` inverted (seed 1)
+     - The value lasts only while the core reset is asserted. In the first two cycles after it, the
+       synchronizer of the APB reset state still holds its reset value of 1, and the sequencer's
+       APB-reset branch sets ``snap_req`` to 0, so the first snapshot toggles it as before. During the
+       reset the APB side can miss a snapshot sent less than about three ``pclk`` cycles before it,
+       but the interface makes a register final only 8 ``pclk`` cycles after a change and reads 0
+       during the reset. The mutant passes the new STATUS read during the table clear.
+   * - ``prc_ingest``: ``defer_tag`` loaded in every cycle (seed 1)
+     - Unreachable. The deferred tag is read in the first cycle without a hit after a notice that
+       matched both the page in its abort window and the page held by the encoder. Loading it in
+       every cycle gives a different tag only if the encoder starts another page while hits keep
+       the deferral alive. The held page leaves only when its deferred abort drops it, and the next
+       encoder start comes at least four cycles after the double hit, when the window of five
+       compare cycles from the first page's close has ended.
 
 Known weaknesses, found by reading the RTL and not yet answered by a test:
 

@@ -228,6 +228,29 @@ def page_line_sizes(rng):
     return words
 
 
+def page_close_weights(rng):
+    # Give the symbols weights at which a change of one moves a Huffman merge: eight values counted
+    # twice, raw weight 3 inserted ninth into the sorted list, four sign4 words in lane 1 and two
+    # raw words in lane 0 whose low halfword is 0x0080 (only bit 7 set).
+    lane_zero_raw = [0x12340080, 0x56780080]
+    sign4_words = [0x00000001, 0x00000002, 0x00000003, 0x00000005]
+    other_raw = 0x9ABCDEF1
+    taken = {prc_model.fold(word) for word in lane_zero_raw + sign4_words + [other_raw]}
+    indices = rng.sample(sorted(set(range(128)) - taken), 8)
+    values = [value_at_index(rng, index) for index in indices]
+
+    # Place each word in its lane
+    words = [0] * WORDS
+    free = {lane: list(range(lane, WORDS, LANES)) for lane in range(LANES)}
+    for lane in free.values():
+        rng.shuffle(lane)
+    placed = [(0, word) for word in lane_zero_raw] + [(1, word) for word in sign4_words]
+    placed += [(2, other_raw)] + [(3, value) for value in values for _ in range(2)]
+    for lane, word in placed:
+        words[free[lane].pop()] = word
+    return words
+
+
 # Random pages
 
 def page_small_int(rng):
@@ -332,6 +355,11 @@ DIRECTED_KINDS = [
     ("line_sizes", page_line_sizes),
 ]
 
+# Directed kinds added later go after the random pages, so that the earlier pages keep their contents
+LATE_KINDS = [
+    ("close_weights", page_close_weights),
+]
+
 RANDOM_KINDS = [
     ("small_int", page_small_int),
     ("pointers", page_pointers),
@@ -343,16 +371,17 @@ RANDOM_KINDS = [
     ("mixed", page_mixed),
 ]
 
-ALL_KINDS = dict(DIRECTED_KINDS + RANDOM_KINDS)
+ALL_KINDS = dict(DIRECTED_KINDS + RANDOM_KINDS + LATE_KINDS)
 
 
 def page_plan(page_count):
+    late = [name for name, _ in LATE_KINDS]
     plan = [name for name, _ in DIRECTED_KINDS][:page_count]
     turn = 0
-    while len(plan) < page_count:
+    while len(plan) < page_count - len(late):
         plan.append(RANDOM_KINDS[turn % len(RANDOM_KINDS)][0])
         turn += 1
-    return plan
+    return (plan + late)[:page_count]
 
 
 def make_page(kind, seed, index):
@@ -381,7 +410,7 @@ def write_memh(path, header, lines):
 def main():
     parser = argparse.ArgumentParser(description="Write the page and stream vectors.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--pages", type=int, default=48)
+    parser.add_argument("--pages", type=int, default=49)
     default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=default_out)
     options = parser.parse_args()

@@ -201,6 +201,17 @@ class PageTest(unittest.TestCase):
             self.assertGreater(max(details["first_lengths"].values()), 12)
             self.assertGreaterEqual(details["halvings"], 1)
 
+    def test_close_weights_page(self):
+        words = gen_cases.make_page("close_weights", 1, 48)
+        for dict_size in DICT_SIZES:
+            beats, payload_length, details = self.encode_and_check(words, dict_size)
+            self.assertEqual(details["fill"], 8)
+            self.assertEqual([count for _, count in details["slots"]], [2] * 8)
+            self.assertEqual(details["class_count"], [1001, 4, 0, 0, 0, 0, 0, 19])
+            sign4_lanes = [prc_model.classify(word) for word in words[1::prc_model.LANES]].count(prc_model.SIGN4)
+            self.assertEqual(sign4_lanes, 4)
+            self.assertEqual([word & 0xFFFF for word in words[0::prc_model.LANES] if word], [0x0080, 0x0080])
+
     def test_class_weights_never_negative(self):
         for index, kind in enumerate(gen_cases.ALL_KINDS):
             words = gen_cases.make_page(kind, 11, index)

@@ -35,6 +35,10 @@ module jackdaw_prc_tb;
   // APB side, in pclk cycles
   localparam int APB_FIRST_WAITS = 4;
   localparam int SNAPSHOT_PCLK = 8;
+  localparam real PCLK_NS = 10.0;
+
+  // Count table clear after a core reset, in clk cycles
+  localparam int TABLE_CLEAR_CYCLES = 130;
 
   // A CTRL write reaches the core through a two-flop synchronizer and the in_ready register.
   localparam int ENABLE_SETTLE = 12;
@@ -98,6 +102,7 @@ module jackdaw_prc_tb;
     CAT_SAME_OPEN,
     CAT_SAME_EARLY,
     CAT_SAME_GAP,
+    CAT_SAME_AFTER,
     CAT_NEAR_MISS,
     CAT_WAKE,
     CAT_IN_RESET,
@@ -274,6 +279,8 @@ module jackdaw_prc_tb;
   bit core_in_reset;
   int core_reset_start;
   int core_reset_end;
+  realtime core_reset_end_ns;
+  bit check_clear_status;
   bit core_settled;
   bit core_settled_last;
   bit reset_window;
@@ -703,6 +710,9 @@ module jackdaw_prc_tb;
       if (!enable_written && enable_off_from >= 0 && cycle >= enable_off_from) begin
         fail($sformatf("page %0d was accepted while CTRL.enable was 0", s));
       end
+      if (pages_holding_halves(s) >= 2) begin
+        fail($sformatf("page %0d was accepted while two earlier pages held both halves", s));
+      end
     end
     if (in_last) begin
       seq_last_in[s] = cycle;
@@ -715,6 +725,19 @@ module jackdaw_prc_tb;
         seq_state[s] = PAGE_READY;
       end
     end
+  endfunction
+
+  // Pages that surely hold a half: accepted, not noticed and not malformed, with no stream opened yet
+  function automatic int pages_holding_halves(int except);
+    int count;
+    count = 0;
+    for (int s = oldest_open_seq; s < seq_count; s++) begin
+      if (s != except && seq_first[s] >= 0 && seq_first[s] < cycle && seq_beats[s] == PAGE_BEATS && seq_notice[s] < 0 &&
+          (seq_state[s] == PAGE_INGEST || seq_state[s] == PAGE_READY)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Wake: an offer to a block that has been idle for a while is taken within WAKE_CYCLES
@@ -976,6 +999,7 @@ module jackdaw_prc_tb;
       end else if (rst_n && core_in_reset) begin
         core_in_reset = 0;
         core_reset_end = cycle;
+        core_reset_end_ns = $realtime;
         core_reset_ends();
       end
       core_settled_last = core_settled;
@@ -1269,6 +1293,38 @@ module jackdaw_prc_tb;
                  seq_first[first_offer]);
       end
     end
+    if (check_clear_status) begin
+      check_status_in_clear();
+    end
+  endtask
+
+  // STATUS shows busy while the count table is cleared after a core reset
+  // The clear starts by q+8 and lasts at least until q+130, and STATUS is final 8 pclk cycles after a
+  // change, so a read sampled between those bounds must see busy. The first snapshot after the reset
+  // carries it, so this read also shows that the snapshot handshake restarted cleanly.
+  task automatic check_status_in_clear();
+    realtime earliest;
+    realtime latest;
+    realtime sampled;
+    logic [31:0] value;
+    bit error;
+    earliest = core_reset_end_ns + RESET_SETTLE * period_ns + SNAPSHOT_PCLK * PCLK_NS;
+    latest = core_reset_end_ns + TABLE_CLEAR_CYCLES * period_ns;
+    while (($realtime < earliest || apb_in_use) && !finished) begin
+      @(negedge pclk);
+    end
+    sampled = $realtime + PCLK_NS / 2.0;
+    if (sampled >= latest) begin
+      fail("bench: the STATUS read after the core reset comes after the table clear");
+      return;
+    end
+    apb_transfer(1, 0, REG_STATUS, 0, value, error);
+    if (error || value[0] !== 1'b1 || value[4] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h %0.1f ns after the core reset while the count table is cleared, expected busy",
+                     value, sampled - core_reset_end_ns));
+    end else begin
+      $display("cycle %0d: STATUS reads %h during the table clear after the core reset", cycle, value);
+    end
   endtask
 
   // APB reset, with an optional access in the first pclk cycle after it
@@ -1465,7 +1521,7 @@ module jackdaw_prc_tb;
         CAT_INGEST: reached = seq_first[s] < t && t < seq_last_in[s];
         CAT_CLASSIFY, CAT_BUILD, CAT_SIZE_PASS: reached = t > seq_last_in[s] && seq_state[s] == PAGE_DROPPED;
         CAT_HEADER, CAT_PAYLOAD: reached = seq_state[s] == PAGE_CANCELLED;
-        CAT_SAME_OPEN, CAT_SAME_EARLY, CAT_SAME_GAP: reached = seq_state[s] == PAGE_CANCELLED || seq_state[s] == PAGE_DROPPED;
+        CAT_SAME_OPEN, CAT_SAME_EARLY, CAT_SAME_GAP, CAT_SAME_AFTER: reached = seq_state[s] == PAGE_CANCELLED || seq_state[s] == PAGE_DROPPED;
         CAT_NEAR_MISS: reached = seq_state[s] == PAGE_COMMITTED;
         CAT_WAKE: reached = seq_first[s] > t && !trigger_in_ready[i] && seq_state[s] == PAGE_DROPPED;
         CAT_IN_RESET: reached = seq_first[s] > t && t < core_reset_end && seq_state[s] == PAGE_DROPPED;
@@ -1526,6 +1582,7 @@ module jackdaw_prc_tb;
       CAT_SAME_OPEN: return "notice for two pages of one number, one streaming";
       CAT_SAME_EARLY: return "notice for two pages of one number, neither streaming";
       CAT_SAME_GAP: return "notice for two pages of one number, one in its gap and one ready behind it";
+      CAT_SAME_AFTER: return "notice for two pages of one number, the first committed and the second streaming";
       CAT_NEAR_MISS: return "notice for a number one bit away";
       CAT_WAKE: return "notice while a page waits for the wake of an idle block";
       CAT_IN_RESET: return "notice while a page waits during a core reset";
@@ -1762,6 +1819,21 @@ module jackdaw_prc_tb;
       wait_all_resolved();
       if (!(seq_state[a] == PAGE_CANCELLED && seq_state[b] == PAGE_DROPPED)) begin
         fail($sformatf("a notice at out_last + %0d for two pages of one number left %s and %s", offset,
+                       state_name(seq_state[a]), state_name(seq_state[b])));
+      end
+    end
+
+    // Two pages of one number, the first committed and the second streaming
+    // The notice comes after the first page's abort window, so only the second is aborted, at t+3.
+    need(CAT_SAME_AFTER);
+    for (int beat = 2; beat <= 4; beat++) begin
+      number = new_page_number();
+      a = queue_numbered(content, 0, number);
+      b = queue_numbered((content + 1) % content_count, 0, number);
+      void'(add_trigger(OUT_BEAT, b, beat, number, CAT_SAME_AFTER));
+      wait_all_resolved();
+      if (!(seq_state[a] == PAGE_COMMITTED && seq_state[b] == PAGE_CANCELLED)) begin
+        fail($sformatf("a notice at beat %0d of the second of two pages of one number left %s and %s", beat,
                        state_name(seq_state[a]), state_name(seq_state[b])));
       end
     end
@@ -2027,6 +2099,7 @@ module jackdaw_prc_tb;
     logic [31:0] value;
     int polls;
     $display("core_reset: resets of %0d cycles in ingest, classification and emission", CORE_RESET_CYCLES);
+    check_clear_status = 1;
 
     // Mid-ingest, the upstream going on with the rest of the page
     s = queue_page(0, 0);
@@ -2091,6 +2164,7 @@ module jackdaw_prc_tb;
     if (value[4] !== 1'b0) begin
       fail($sformatf("STATUS reads %h after the core reset pipeline ended", value));
     end
+    check_status_in_clear();
     write_enable(1);
     void'(queue_page(9 % content_count, 0));
     wait_all_resolved();
@@ -2211,6 +2285,8 @@ module jackdaw_prc_tb;
     core_in_reset = 0;
     core_reset_start = 0;
     core_reset_end = -1000;
+    core_reset_end_ns = 0;
+    check_clear_status = 0;
     core_settled = 0;
     core_settled_last = 0;
     reset_window = 0;
