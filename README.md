@@ -56,9 +56,9 @@ What is not signed off, or rests on less than a full check:
   open for it and it cannot stand in `signoff/pending`. The ECO's balance step found no leaf move
   for its 44 late port registers.
 - The DRC deck judges a fifth of the die's windows a run, drawn by seed and weighted to windows with
-  more signal wires. On the base's final GDS the default draw and seeds 1 to 14 judged 247 of 294
-  windows, and on the revision's the default draw and seeds 1 to 3 judged 148 of 280, each run with
-  no marker. The rest, mostly over the SRAMs and along the west edge, have not been judged.
+  more signal wires. On the base's final GDS the default draw and seeds 1 to 17 judged 257 of 294
+  windows, and on the revision's the default draw and seeds 1 to 7 judged 201 of 280, each run with
+  no marker (counts after the tag, on the same GDS). The rest, mostly over the SRAMs and along the west edge, have not been judged.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
   no device. It has no antenna rules.
 - The narrow revision's setup margin at SS is 4.0 ps, under the ECO's own 10 ps target (the
@@ -125,7 +125,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 36 seconds in a clean clone of commit dc371ac on this machine, beside a detailed route; 15 minutes 40 seconds for 05781ca, 27 to 30 minutes in earlier landings) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 7 seconds in a clean clone of the tagged commit on this machine, beside a sign-off run; 27 to 30 minutes in early landings) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
