@@ -47,7 +47,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Notices are also compared with the page-in register and the skid buffer, and the match marks
        the page when it reaches its half.
      - ``+test=aborts`` (notice one cycle before, in and after the first beat, and while beat 0
-       waits for a free half)
+       waits for a free half), ``+test=malformed`` (notice while a first beat waits for the half
+       of a malformed page)
      - Bench passes
    * - 4
      - Serious

@@ -927,12 +927,13 @@ a plusarg.
    * - ``+test=aborts``
      - Notices at every step of a page: offered, accepted, in each half, stream open, each cycle of
        the gap after ``out_last``, in the cycle of a first beat, while waiting at page-in through a
-       wake and a core reset, two pages with the same page number in flight, and a notice for the
-       second of two such pages after the first was committed
+       wake and a core reset, two pages with the same page number in flight, a notice for the
+       second of two such pages after the first was committed, and three such pages at once
    * - ``+test=backpressure``
      - Long and random low ``out_ready``, on incompressible pages too
    * - ``+test=malformed``
-     - Early and late ``in_last``, then clean pages
+     - Early and late ``in_last``, then clean pages. The next page is also offered in the cycle
+       after an early ``in_last`` while the other half holds a page.
    * - ``+test=apb``
      - APB traffic during pages, every counter after idle, an APB reset in idle
    * - ``+test=core_reset``
@@ -1055,12 +1056,37 @@ None has been removed by a change of the design.
        encoder start comes at least four cycles after the double hit, when the window of five
        compare cycles from the first page's close has ended.
 
+Two weaknesses found by reading the RTL now have directed tests, and the RTL meets every rule of
+the interface document in both.
+
+- An early ``in_last`` while the other half holds a page. The block frees the malformed page's half
+  a few cycles after ``in_last``, so the next page's first beat can go in before any half is free,
+  and it then waits two cycles in the page-in register. The half is free in exactly the cycle in
+  which the beat would move on into the skid buffer, so the skid buffer is not loaded. The
+  malformed run offers the next page in the cycle after ``in_last`` while a page that has not
+  started its stream holds the other half, and prints a line for each of six variants: after a
+  malformed page of 64 beats, after two of 2 and 3 beats in a row, after two of 64 beats and 1
+  beat, with a notice for the next page in the cycle of its first beat and one cycle later, and
+  with a notice for the held page in that cycle. Each malformed page is counted once and sends
+  nothing, a noticed page is dropped and counted in PAGES_ABORTED, the next page and the one after
+  it stream bit for bit, and that last page's first beat waits while two pages hold the halves.
+  Every first beat was taken in the cycle in which it was offered, except the one after the
+  one-beat page, which ``in_ready`` held off for two cycles.
+- Three pages in flight with the same page number. The aborts run sends a notice 2, 3, 4 and 5
+  cycles after the first page's ``out_last`` is accepted, while the second page is held for its
+  stream and the third is being taken in. Each of the first three notices is repeated one cycle
+  later. From 3 cycles on, one compare matches the page in its abort window and the held page, so
+  the held page's abort takes the deferred slot, and the third page is matched in its half. The
+  first page gets exactly one ``out_abort``, three cycles after the first notice, the other two are
+  dropped without one, PAGES_ABORTED counts three, and the next page streams bit for bit. The slot
+  is enough for any number of such pages, because only one page can be in its abort window and one
+  held, and pages in the halves or at page-in are dropped without it.
+
 Known weaknesses, found by reading the RTL and not yet answered by a test:
 
-- A malformed page whose ``in_last`` comes early can let the next page's first beat in while no half
-  is free. The beat then waits in the skid buffer instead of being held off at the pins. The port
-  behaviour stays within the interface document, but the case has no directed test.
-- Three pages in flight with the same page number would need more than the one deferred abort slot
-  of the notice watcher. Two are handled and tested.
+- No run loads the ingest unit's skid buffer, and coverage lists its load and the selects that read
+  it as the only uncovered branches of ``prc_ingest``. Only a first beat that waits for a half can
+  reach it, and in every case found so far the half is free in the cycle in which the beat would
+  move there.
 - The bench runs at D = 16 only, because the sign-off bench may not override parameters. The RTL
   passed every run at D = 24 before the size was changed, and the model covers 16, 24 and 32.

@@ -103,6 +103,7 @@ module jackdaw_prc_tb;
     CAT_SAME_EARLY,
     CAT_SAME_GAP,
     CAT_SAME_AFTER,
+    CAT_SAME_THREE,
     CAT_NEAR_MISS,
     CAT_WAKE,
     CAT_IN_RESET,
@@ -1522,6 +1523,16 @@ module jackdaw_prc_tb;
         CAT_CLASSIFY, CAT_BUILD, CAT_SIZE_PASS: reached = t > seq_last_in[s] && seq_state[s] == PAGE_DROPPED;
         CAT_HEADER, CAT_PAYLOAD: reached = seq_state[s] == PAGE_CANCELLED;
         CAT_SAME_OPEN, CAT_SAME_EARLY, CAT_SAME_GAP, CAT_SAME_AFTER: reached = seq_state[s] == PAGE_CANCELLED || seq_state[s] == PAGE_DROPPED;
+        CAT_SAME_THREE: begin
+          reached = 0;
+          for (int p = 0; p + 2 < accept_count; p++) begin
+            if (accept_order[p] == s) begin
+              reached = seq_state[s] == PAGE_CANCELLED && seq_state[accept_order[p + 1]] == PAGE_DROPPED &&
+                        seq_state[accept_order[p + 2]] == PAGE_DROPPED && seq_first[accept_order[p + 2]] <= t &&
+                        seq_last_in[accept_order[p + 2]] > t;
+            end
+          end
+        end
         CAT_NEAR_MISS: reached = seq_state[s] == PAGE_COMMITTED;
         CAT_WAKE: reached = seq_first[s] > t && !trigger_in_ready[i] && seq_state[s] == PAGE_DROPPED;
         CAT_IN_RESET: reached = seq_first[s] > t && t < core_reset_end && seq_state[s] == PAGE_DROPPED;
@@ -1583,6 +1594,7 @@ module jackdaw_prc_tb;
       CAT_SAME_EARLY: return "notice for two pages of one number, neither streaming";
       CAT_SAME_GAP: return "notice for two pages of one number, one in its gap and one ready behind it";
       CAT_SAME_AFTER: return "notice for two pages of one number, the first committed and the second streaming";
+      CAT_SAME_THREE: return "notice for three pages of one number, in the gap, held for its stream and being taken in";
       CAT_NEAR_MISS: return "notice for a number one bit away";
       CAT_WAKE: return "notice while a page waits for the wake of an idle block";
       CAT_IN_RESET: return "notice while a page waits during a core reset";
@@ -1838,6 +1850,33 @@ module jackdaw_prc_tb;
       end
     end
 
+    // Three pages of one number, the first in its gap, the second held for its stream and the third being taken in
+    // The third page's first beat goes in when the first page's half is released, shortly before its out_last.
+    // A second notice a cycle later must not abort the first page again.
+    need(CAT_SAME_THREE);
+    for (int offset = 2; offset <= ABORT_WINDOW; offset++) begin
+      number = new_page_number();
+      a = queue_numbered(content, 0, number);
+      b = queue_numbered((content + 3) % content_count, 0, number);
+      c = queue_numbered((content + 1) % content_count, 0, number);
+      void'(add_trigger(OUT_LAST, a, offset, number, CAT_SAME_THREE));
+      if (offset < ABORT_WINDOW) begin
+        void'(add_trigger(OUT_LAST, a, offset + 1, number, CAT_NONE));
+      end
+      s = queue_page((content + 2) % content_count, 0);
+      wait_all_resolved();
+      $display("cycle %0d: three pages of one number, notice at out_last + %0d: %s, %s, %s, the third taken from %0d to %0d",
+               cycle, offset, state_name(seq_state[a]), state_name(seq_state[b]), state_name(seq_state[c]), seq_first[c],
+               seq_last_in[c]);
+      if (!(seq_state[a] == PAGE_CANCELLED && seq_state[b] == PAGE_DROPPED && seq_state[c] == PAGE_DROPPED)) begin
+        fail($sformatf("a notice at out_last + %0d for three pages of one number left %s, %s and %s", offset,
+                       state_name(seq_state[a]), state_name(seq_state[b]), state_name(seq_state[c])));
+      end
+      if (seq_state[s] != PAGE_COMMITTED) begin
+        fail($sformatf("the page after three aborted pages of one number ended %s", state_name(seq_state[s])));
+      end
+    end
+
     // Numbers one bit away from a page in flight
     need(CAT_NEAR_MISS);
     s = queue_page(content, 0);
@@ -1974,7 +2013,88 @@ module jackdaw_prc_tb;
       void'(queue_page((23 + i) % content_count, 0));
       wait_all_resolved();
     end
+
+    // Next page offered in the cycle after an early in_last, with the other half held
+    for (int variant = 0; variant < 6; variant++) begin
+      early_last_case(variant);
+    end
     check_counters("malformed");
+  endtask
+
+  // Early in_last with the other half held
+  // The malformed page gives up its half at in_last, so the next first beat may be taken at once,
+  // although the block frees that half only a few cycles later. A third page must still wait for the
+  // held page's stream. Variants 1 and 2 put a second malformed page of three beats or one beat in
+  // between, 3 and 4 send a notice for the next page with its first beat or a cycle later, and 5 sends
+  // a notice for the held page with that first beat.
+  task automatic early_last_case(input int variant);
+    int base;
+    int held;
+    int chain [$];
+    int next;
+    int third;
+    page_state_t held_outcome;
+    page_state_t next_outcome;
+    base = 26 + 4 * variant;
+    held = queue_page(base % content_count, 0);
+    chain.push_back(queue_malformed((base + 1) % content_count, variant == 1 ? 2 : 64, 0));
+    if (variant == 1) begin
+      chain.push_back(queue_malformed((base + 2) % content_count, 3, 0));
+    end
+    if (variant == 2) begin
+      chain.push_back(queue_malformed((base + 2) % content_count, 1, 0));
+    end
+    next = queue_page((base + 3) % content_count, 0);
+    third = queue_page((base + 4) % content_count, 0);
+    held_outcome = PAGE_COMMITTED;
+    next_outcome = PAGE_COMMITTED;
+    if (variant == 3 || variant == 4) begin
+      void'(add_trigger(FIRST_BEAT, next, variant - 3, seq_number[next], CAT_NONE));
+      next_outcome = PAGE_DROPPED;
+    end
+    if (variant == 5) begin
+      void'(add_trigger(FIRST_BEAT, next, 0, seq_number[held], CAT_NONE));
+      held_outcome = PAGE_DROPPED;
+    end
+    chain.push_back(next);
+    wait_all_resolved();
+
+    // Check that each page was offered in the cycle after the previous in_last
+    for (int i = 1; i < chain.size(); i++) begin
+      if (seq_offer[chain[i]] != seq_last_in[chain[i - 1]] + 1) begin
+        fail($sformatf("bench: early in_last case %0d: page %0d was offered in cycle %0d, not after in_last of page %0d in %0d",
+                       variant, chain[i], seq_offer[chain[i]], chain[i - 1], seq_last_in[chain[i - 1]]));
+      end
+    end
+    if (seq_first[next] < 0 || (seq_open[held] >= 0 && seq_open[held] <= seq_first[next])) begin
+      fail($sformatf("bench: early in_last case %0d: page %0d opened its stream in cycle %0d, before page %0d was taken in %0d",
+                     variant, held, seq_open[held], next, seq_first[next]));
+    end
+    for (int i = 1; i < chain.size(); i++) begin
+      $display("cycle %0d: early in_last case %0d: page %0d offered in the cycle after in_last of page %0d, taken %0d cycles later",
+               cycle, variant, chain[i], chain[i - 1], seq_first[chain[i]] - seq_offer[chain[i]]);
+    end
+    $display("cycle %0d: early in_last case %0d: held page %0d %s (stream from cycle %0d), third page %0d taken in cycle %0d",
+             cycle, variant, held, state_name(seq_state[held]), seq_open[held], third, seq_first[third]);
+
+    // Check every page's outcome
+    if (seq_state[held] != held_outcome) begin
+      fail($sformatf("early in_last case %0d: held page %0d ended %s, expected %s", variant, held,
+                     state_name(seq_state[held]), state_name(held_outcome)));
+    end
+    for (int i = 0; i + 1 < chain.size(); i++) begin
+      if (seq_state[chain[i]] != PAGE_MALFORMED) begin
+        fail($sformatf("early in_last case %0d: malformed page %0d ended %s", variant, chain[i],
+                       state_name(seq_state[chain[i]])));
+      end
+    end
+    if (seq_state[next] != next_outcome) begin
+      fail($sformatf("early in_last case %0d: next page %0d ended %s, expected %s", variant, next,
+                     state_name(seq_state[next]), state_name(next_outcome)));
+    end
+    if (seq_state[third] != PAGE_COMMITTED) begin
+      fail($sformatf("early in_last case %0d: third page %0d ended %s", variant, third, state_name(seq_state[third])));
+    end
   endtask
 
   task automatic run_apb();
