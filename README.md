@@ -56,8 +56,8 @@ What is not signed off, or rests on less than a full check:
   open for it and it cannot stand in `signoff/pending`. The ECO's balance step found no leaf move
   for its 44 late port registers.
 - The DRC deck judges a fifth of the die's windows a run, drawn by seed and weighted to windows with
-  more signal wires. On the base's final GDS the default draw and seeds 1 to 17 judged 257 of 294
-  windows, and on the revision's the default draw and seeds 1 to 7 judged 201 of 280, each run with
+  more signal wires. On the base's final GDS the default draw and seeds 1 to 27 judged 265 of 294
+  windows, and on the revision's the default draw and seeds 1 to 17 judged 242 of 280, each run with
   no marker (counts after the tag, on the same GDS). The rest, mostly over the SRAMs and along the west edge, have not been judged.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
   no device. It has no antenna rules.
