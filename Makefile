@@ -5,7 +5,7 @@ THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all model cases bench four-state ci clean signoff own-checks scan-shift scan-shift-fault idle-ratio \
-	idle-ratio-fault slvt-share slvt-share-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
+	idle-ratio-fault slvt-share slvt-share-fault slvt-clock-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
 	check-floorplan-narrow drc-seed drc-windows placement-map own-checks-both
 
 # both revisions' final databases and views
@@ -69,6 +69,13 @@ slvt-share-fault: $(FLOW_OUT)/final.odb
 	cat $(FLOW_OUT)/slvt_share_fault.log
 	grep -q '^SLVT FAIL [0-9.]*% over' $(FLOW_OUT)/slvt_share_fault.log
 	@echo "slvt-share-fault: the check failed with every RVT cell swapped to SLVT, as it must"
+
+slvt-clock-fault: $(FLOW_OUT)/final.odb
+	SLVT_DB=$(FLOW_OUT)/final.odb SLVT_FAULT=clock $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl \
+		> $(FLOW_OUT)/slvt_clock_fault.log 2>&1 || true
+	cat $(FLOW_OUT)/slvt_clock_fault.log
+	grep -q '^SLVT FAIL: 1 SLVT cells on clock nets' $(FLOW_OUT)/slvt_clock_fault.log
+	@echo "slvt-clock-fault: the check failed with one clock buffer swapped to SLVT, as it must"
 
 # narrow revision's pins and macros against the base's, on both revisions' PINS_STAGE databases
 PINS_STAGE ?= floorplan
@@ -139,8 +146,8 @@ drc-windows:
 # Each list holds the checks of one revision's own layout; the base's also holds its planted faults. The
 # pin comparison reads both revisions' final databases, so it has a list of its own.
 own_checks_jackdaw_prc := four-state check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
-	slvt-share-fault check-floorplan-fault views-check-fault netlist-check-fault
-own_checks_jackdaw_prc_narrow := check-floorplan scan-shift idle-ratio slvt-share views-check
+	slvt-share-fault slvt-clock-fault check-floorplan-fault views-check-fault views-netlist-check-fault netlist-check-fault
+own_checks_jackdaw_prc_narrow := check-floorplan scan-shift idle-ratio slvt-share views-check views-netlist-check
 own_checks_both := compare-pins compare-pins-fault
 
 own-checks: $(FLOW_OUT)/final.odb views

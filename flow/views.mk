@@ -19,9 +19,9 @@ flow_views_sdc_inputs := $(flow_views_inputs) $(foreach mode,$(views_modes),cons
 
 $(FLOW_OUT)/views.hash $(FLOW_OUT)/views_lib.hash $(FLOW_OUT)/views_sdc.hash: $(FLOW_OUT)/final.odb
 
-.PHONY: views views-check views-check-fault
+.PHONY: views views-check views-check-fault views-netlist-check views-netlist-check-fault
 
-views: $(views_files) views-check
+views: $(views_files) views-check views-netlist-check
 
 # Copy the layout that the final stage streamed
 $(views_name).gds: $(FLOW_OUT)/final.odb
@@ -57,3 +57,21 @@ views-check-fault: $(views_libraries)
 	! VIEW_DESIGN=$(FLOW_BLOCK) VIEW_CELL=jackdaw_prc VIEW_DIR=$(VIEWS_OUT) VIEW_CORNERS="slow typical fast" \
 		$(STA) -no_init -no_splash -exit flow/lib/views_check.tcl
 	@echo "views-check-fault: the check failed on the slow view taken for the fast one, as it must"
+
+# Hold every master of the netlist view to a Liberty model
+views-netlist-check: $(views_name).v
+	@mkdir -p $(FLOW_OUT)/reports
+	set -o pipefail; VIEW_NETLIST=$(views_name).v $(OPENROAD) -no_init -no_splash -exit flow/lib/views_netlist_check.tcl \
+		| tee $(FLOW_OUT)/reports/views_netlist_check.txt
+
+# Show the netlist check failing on a netlist that keeps the RVT and SLVT fillers and decaps
+views-netlist-check-fault: $(FLOW_OUT)/final.odb
+	@mkdir -p $(FLOW_OUT)/fault
+	NETLIST_DB=$(FLOW_OUT)/final.odb NETLIST_OUT=$(FLOW_OUT)/fault/$(FLOW_BLOCK).v \
+		$(OPENROAD) -no_init -no_splash -exit scripts/netlist_flavour_fillers.tcl
+	VIEW_NETLIST=$(FLOW_OUT)/fault/$(FLOW_BLOCK).v $(OPENROAD) -no_init -no_splash -exit flow/lib/views_netlist_check.tcl \
+		> $(FLOW_OUT)/fault/views_netlist_check.txt 2>&1 || true
+	cat $(FLOW_OUT)/fault/views_netlist_check.txt
+	grep -q '^NETLIST FAIL: [0-9]* masters without a timing model' $(FLOW_OUT)/fault/views_netlist_check.txt
+	grep -q '^views_netlist: \(FILLER\|DECAP\).*_ASAP7_75t_\(R\|SL\) ([0-9]*, physical only)' $(FLOW_OUT)/fault/views_netlist_check.txt
+	@echo "views-netlist-check-fault: the check failed on the netlist that keeps RVT and SLVT fillers, as it must"

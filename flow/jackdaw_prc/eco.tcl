@@ -43,8 +43,9 @@ proc run_step {script log settings} {
 # r10, and on r14 on two SE pins of u_code_bank[0]), so the first DRT-1231 now takes the full re-route
 # at once, and the later rounds of the same ECO route in full without trying again: n08's incremental
 # route stopped the same way in its third pass (u_count_bank[1].write_entry_value[26] SE), so each try
-# costs about 25 minutes before the fallback. ECO_INCREMENTAL=0 takes the full re-route without trying.
-# An incremental route that ends with router markers left also falls back.
+# costs about 25 minutes before the fallback. Since no incremental route of this design has ended, each
+# round routes in full unless ECO_INCREMENTAL=1 asks for the try. An incremental route that ends with
+# router markers left also falls back.
 proc routed_markers {log} {
     set channel [open $log]
     set text [read $channel]
@@ -79,8 +80,8 @@ proc route_changes {round} {
     global out_dir
     set settings [dict create ECO_DATABASE $out_dir/eco_${round}_placed.odb ECO_OUTPUT $out_dir/eco_[expr {$round + 1}].odb \
         ECO_DESTROY_PINS ""]
-    if {[info exists ::env(ECO_INCREMENTAL)] && !$::env(ECO_INCREMENTAL)} {
-        route_all $round $settings "ECO_INCREMENTAL=0"
+    if {!([info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL))} {
+        route_all $round $settings "the incremental try is off (ECO_INCREMENTAL=1 turns it on)"
         return
     }
     if {$::eco_incremental_stopped ne ""} {

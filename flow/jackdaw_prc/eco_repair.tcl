@@ -584,66 +584,10 @@ eco_step "flavours set"
 set clean [eco_status "round $round, [file tail $::env(ECO_DATABASE)]"]
 eco_step "figures read"
 
-# Speed the drivers of clock pins over the target by flavour alone, in the last round
-# The flavours share one layout but for the implants (see the swap to RVT above), so the swap needs no
-# routing and the round's extraction still holds every wire. r10's second round left one clock pin at
-# 61.0 ps of slew at TT with no round left to route a resized driver. The tree's LVT driver takes its
-# SLVT twin; the swaps stay only if the targets missed after them are fewer, and none new.
-proc speed_clock_drivers {target} {
-    global db block dont_use_cells eco_failures
-    set before $eco_failures
-    set swapped {}
-    foreach name [dict keys [clock_slew_misses $target]] {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set master [$inst getMaster]
-        if {[lsearch -exact -index 0 $swapped $inst] >= 0 || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
-            continue
-        }
-        set twin [$db findMaster ${base}_ASAP7_75t_SL]
-        set barred [expr {$twin eq "NULL"}]
-        foreach pattern $dont_use_cells {
-            if {!$barred && [string match $pattern [$twin getName]]} {
-                set barred 1
-            }
-        }
-        if {$barred} {
-            puts "eco: clock driver [$inst getName] ([$master getName]) has no faster flavour"
-            continue
-        }
-        $inst swapMaster $twin
-        lappend swapped [list $inst $master]
-        puts "eco: clock driver [$inst getName] [$master getName] to [$twin getName] for $name"
-    }
-    if {$swapped eq ""} {
-        return 0
-    }
-    eco_restore_parasitics
-    set clean [eco_status "after [llength $swapped] clock drivers' flavour swaps"]
-    set kept [expr {[llength $eco_failures] < [llength $before]}]
-    foreach failure $eco_failures {
-        if {[lsearch -exact $before $failure] < 0} {
-            set kept 0
-        }
-    }
-    if {!$kept} {
-        foreach swap $swapped {
-            lassign $swap inst master
-            $inst swapMaster $master
-        }
-        eco_restore_parasitics
-        set clean [eco_status "flavour swaps taken back"]
-    }
-    return $clean
-}
-if {!$clean && $::env(ECO_LAST) && [lsearch -exact $eco_failures "clock slew"] >= 0} {
-    set clean [speed_clock_drivers $clock_slew_target]
-}
-
 # Stop on a clean database or at the last round
+# The last round routes nothing, so a clock pin still over the slew target stays missed there. The tree
+# is LVT, and SLVT is kept out of clock buffers and inverters, so only a larger driver in a round that
+# routes can mend it (ECO_ROUNDS).
 set channel [open $::env(ECO_STATUS) w]
 if {$clean || $::env(ECO_LAST)} {
     puts $channel [expr {$clean ? "clean" : "missed"}]

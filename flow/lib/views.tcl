@@ -96,10 +96,19 @@ switch $view {
     }
 
     netlist {
-        # Write the netlist without fill and tap cells
-        # The layout carries the physical cells, and the parent's timing and equivalence runs need only the logic.
+        # Write the netlist without physical-only cells
+        # Taps, fillers and decaps have no Liberty or simulation model, and the finish stage places them in
+        # every flavour, so they are found by their LEF class rather than by name.
+        set physical_only {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+                    lappend physical_only [$master getName]
+                }
+            }
+        }
         set netlist $view_dir/$block_name.v
-        write_verilog -remove_cells [concat $fill_cells $tap_cell] $netlist
+        write_verilog -remove_cells $physical_only $netlist
         finish_view $netlist
     }
 
