@@ -94,9 +94,9 @@ The write-path compressor must follow the commit rule of the interface document:
 * commit it at the end of the eighth cycle after ``out_last``.
 
 ``out_abort`` is held at 1 while the block's core is in reset, so a stream that a core reset cut, or
-a page still in its gap, is discarded by the same rule. The stream carries its own page number and
-dictionary size in its first beat, so both instances can use different ``DICT_SIZE`` values if the
-receiver reads the descriptor.
+a page still in its gap when ``out_abort`` rises, is discarded by the same rule. The stream carries
+its own page number and dictionary size in its first beat, so both instances can use different
+``DICT_SIZE`` values if the receiver reads the descriptor.
 
 ``out_ready`` drives the enables of the page-out registers directly and has about 600 ps inside the
 block, so the receiver can drive it from its own logic within its 450 ps.

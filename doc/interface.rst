@@ -148,7 +148,7 @@ Ports
      -
      - Scan chain outputs
 
-The parameter ``DICT_SIZE`` (16 to 32, default 24) sets the dictionary size D. It changes the
+The parameter ``DICT_SIZE`` (16 to 32, default 16) sets the dictionary size D. It changes the
 stream's header (7 beats at D = 16, 8 at 24, 9 at 32) and nothing else at the ports. You can read it
 from the DICT register.
 
@@ -157,9 +157,10 @@ Page-in
 
 A beat transfers in a cycle in which ``in_valid`` and ``in_ready`` are both high. Once you raise
 ``in_valid``, keep it high with ``in_data``, ``in_page`` and ``in_last`` stable until the beat
-transfers. Do not wait for ``in_ready`` before you raise ``in_valid``, because ``in_ready`` rises
-only after the block has seen ``in_valid`` high. ``in_ready`` can fall and rise again at any point
-of a page.
+transfers. While ``rst_n`` is low you may lower ``in_valid``, which withdraws the offer and clears
+its abort mark. Do not wait for ``in_ready`` before you raise ``in_valid``, because ``in_ready``
+rises only after the block has seen ``in_valid`` high. ``in_ready`` can fall and rise again at any
+point of a page.
 
 A page is 128 beats in word order, with ``in_last`` on beat 127. The page number is taken from
 ``in_page`` on the first beat, and ``in_page`` is ignored on the other beats. You can send the next
@@ -256,8 +257,8 @@ notices match it. What the abort does depends on where the page is.
    * - Not in the block and not offered
      - No effect
 
-Notices during a core reset only mark the offered page, because the reset drops every page in
-flight.
+During a core reset a notice marks the offered page, and rule c still applies to a page in its
+gap. The reset drops every other page in flight.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -294,6 +295,9 @@ Resets
 ------
 
 Both resets are active low and synchronous. Both clocks must run while either reset is asserted.
+Outside the resets, ``pclk`` may stop at any time, and the registers are final 8 ``pclk`` cycles
+after it runs again. ``clk`` may stop once no page is offered or in flight and the registers are
+final. A CTRL write made while ``clk`` is stopped acts when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +308,10 @@ Both resets are active low and synchronous. Both clocks must run while either re
      - Effect alone
    * - ``rst_n``
      - 40 ``clk`` cycles
-     - Every page in flight is lost, including a page in its gap. The core counters are cleared.
-       The APB registers keep working with zero wait states, and CTRL keeps its value. STATUS[4]
-       reads 1. The offered-page mark survives.
+     - Every page in flight is lost, including a page in its gap, except one whose gap ends before
+       ``out_abort`` rises, which is committed unless a notice aborted it. The core counters are
+       cleared. The APB registers keep working with zero wait states, and CTRL keeps its value.
+       STATUS[4] reads 1. The offered-page mark survives.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - CTRL returns to 0x1 and the APB copies of the counters to 0. Page traffic goes on
@@ -329,25 +334,25 @@ again.
   first page only starts its classification later.
 * STATUS[4] reads 1 within 4 ``pclk`` cycles of r, and 0 within 4 ``pclk`` cycles after the reset
   pipeline ends. Every counter reads 0 during the reset and after it until it changes.
-* Notices are taken in every cycle, and during the reset they only mark an offered page.
+* Notices are taken in every cycle, during the reset as well (see Write notices and aborts).
 
 APB reset timing
 ~~~~~~~~~~~~~~~~
 
 ``pready`` is low while ``presetn`` is low and during its reset pipeline, so no access completes
 then. An access that starts in the first ``pclk`` cycle with ``presetn`` high completes with wait
-states, with ``pready`` high at most 4 ``pclk`` cycles after ``presetn`` rose. The counters read 0
-until the fresh snapshot arrives, at most 8 ``pclk`` cycles after ``pready`` returns, including when
-the block is idle.
+states, with ``pready`` high at most 4 ``pclk`` cycles after ``presetn`` rose. An access held
+through the reset completes in the same way. The counters read 0 until the fresh snapshot arrives,
+at most 8 ``pclk`` cycles after ``pready`` returns, including when the block is idle.
 
 Both resets
 ~~~~~~~~~~~
 
 When both resets are asserted for at least their minimum lengths, in any order and overlap, every
-register returns to its reset value, every page in flight is lost, and each port resumes as after
-its own reset. At power-up, assert both resets with both clocks running, and hold ``in_valid`` low
-for at least one ``clk`` cycle while ``rst_n`` is low. The offered-page mark has no reset, because it
-must survive a core reset, and a low ``in_valid`` clears it.
+register returns to its reset value, the pages in flight are lost as in a core reset alone, and each
+port resumes as after its own reset. At power-up, assert both resets with both clocks running, and
+hold ``in_valid`` low for at least one ``clk`` cycle while ``rst_n`` is low. The offered-page mark
+has no reset, because it must survive a core reset, and a low ``in_valid`` clears it.
 
 APB registers
 -------------
@@ -368,7 +373,8 @@ states outside the APB reset, with ``pready`` high in the access phase.
      - CTRL
      - RW
      - 0x1
-     - [0] enable. When 0, no new page is accepted. Other bits read 0 and are ignored on write.
+     - [0] enable. When 0, no new page is accepted. A write of enable takes effect at page-in
+       within 4 ``clk`` cycles after the access completes. Other bits are ignored on write.
    * - 0x004
      - STATUS
      - RO
@@ -405,9 +411,14 @@ states outside the APB reset, with ``pready`` high in the access phase.
      - D
      - [5:0] ``DICT_SIZE``
 
-The pages in flight are the pages whose first beat was accepted and that are not yet committed,
-aborted or dropped as malformed. Busy is 1 while any page is in flight or the count table is being
-cleared after a core reset.
+Bits not listed read 0.
+
+The pages in flight are the pages whose first beat was accepted and that are not yet committed or
+dropped. A page that a notice aborts is counted in PAGES_ABORTED, and leaves the pages in flight,
+when the block drops it: at its ``in_last`` if it is offered or being received at the notice, when
+the code builder has finished with it if its classification has begun, and otherwise within 8
+cycles of the notice. Busy is 1 while any page is in flight or the count table is being cleared
+after a core reset.
 
 An access to any other offset, including one with ``paddr[1:0]`` not zero, reads 0, writes nothing
 and completes with ``pslverr`` high. A write to a read-only register is ignored and completes with

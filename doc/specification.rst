@@ -4,9 +4,9 @@ Jackdaw-PRC specification
 Jackdaw-PRC recompresses 4 KiB memory pages in the CXL memory-expander controller. When host writes
 push a compressed page past its slot, the read path's decompressor streams the raw page into the
 block from the west. The block counts the page's 32-bit words by frequent-pattern class and by value,
-builds a canonical Huffman code over the page's most frequent values and the eight classes, and
-streams the encoded page out to the write-path compressor on the east. A host write to a page in
-flight aborts that page. The controller carries two instances, one per DDR5 channel pair.
+builds a canonical Huffman code over the values with the highest estimated counts and the eight
+classes, and streams the encoded page out to the write-path compressor on the east. A host write to
+a page in flight aborts that page. The controller carries two instances, one per DDR5 channel pair.
 
 The block is one level named ``jackdaw_prc``, built flat in ASAP7 at 900 MHz with about 50,000 cells
 and 12 SRAM macros. The narrow revision ``jackdaw_prc_narrow`` is the same frozen netlist in a
@@ -19,10 +19,11 @@ Function
 A page arrives as 128 beats of 256 bits with its page number. The ingest unit writes it into the
 free half of a ping-pong page buffer. Four classifier lanes then read the half at four words a
 cycle, put each word into one of eight classes and count its value in a 512-entry table of values
-and counts. The code builder scans the table, keeps the page's ``DICT_SIZE`` (D) most frequent
-values and builds a canonical Huffman code of at most 12 bits over those values and the eight
-classes. Four encoder lanes replace each word by a code and a payload, and the packer sends a
-header followed by the 64 encoded lines on a 256-bit valid/ready stream.
+and counts. The code builder scans the table and keeps the ``DICT_SIZE`` (D) values with the
+highest counts in it, an estimate of the page's most frequent values. It builds a canonical Huffman
+code of at most 12 bits over those values and the eight classes. Four encoder lanes replace each
+word by a code and a payload, and the packer sends a header followed by the 64 encoded lines on a
+256-bit valid/ready stream.
 
 D is planned at 24 and accepted from 16 to 32. It sets the sorted list, the code banks and the
 encoder comparators, so it moves the area most. The throughput requirement holds across the whole
@@ -677,6 +678,10 @@ word w, in page order within the lane, entry fold(w) of bank k is updated as fol
      - Value w, count 1 (takeover)
    * - Valid, other value, count 2 or more
      - Count - 1
+
+Values that share an entry displace each other. Two values that alternate on one entry keep its
+count at 1, however often they occur, so neither reaches the dictionary unless another bank also
+counts it.
 
 Dictionary selection
 ~~~~~~~~~~~~~~~~~~~~

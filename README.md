@@ -2,10 +2,11 @@
 
 Jackdaw-PRC is the page recompressor of a CXL memory-expander controller. It takes a raw 4 KiB page
 from the read path's decompressor, counts its 32-bit words by frequent-pattern class and by value,
-builds a canonical Huffman code of at most 12 bits over the page's most frequent values and eight
-classes, and streams the encoded page to the write-path compressor. A host write to a page in flight
-aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 at 900 MHz with 12 SRAM macros, and
-the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a narrower outline.
+builds a canonical Huffman code of at most 12 bits over the values with the highest estimated counts
+and the eight classes, and streams the encoded page to the write-path compressor. A host write to a
+page in flight aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 at 900 MHz with 12
+SRAM macros, and the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a
+narrower outline.
 
 ![Base outline, release 1.0's final database: macros, and cells by threshold flavour](doc/images/jackdaw_prc_rel1_placement.png)
 
