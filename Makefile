@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all model cases bench four-state ci clean signoff own-checks scan-shift scan-shift-fault idle-ratio \
+.PHONY: all model cases bench four-state four-state-fault ci clean signoff own-checks scan-shift scan-shift-fault idle-ratio \
 	idle-ratio-fault slvt-share slvt-share-fault congestion-map compare-pins compare-pins-fault netlist-check-fault \
 	check-floorplan-narrow drc-seed drc-windows placement-map own-checks-both
 
@@ -24,9 +24,23 @@ cases:
 bench:
 	signoff run signoff/jackdaw_prc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-# four-state reset check in Icarus
+# four-state reset check in Icarus, and the same check on a core reset that needs rst_n low for 41 cycles
 four-state:
 	bash scripts/four_state.sh
+
+four-state-fault:
+	@mkdir -p build
+	@bash scripts/four_state.sh --fault long-reset > build/four_state_fault.log 2>&1; \
+	status=$$?; \
+	cat build/four_state_fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^fourstate: unknown at' build/four_state_fault.log \
+		&& grep -q '^FOURSTATE FAIL$$' build/four_state_fault.log \
+		&& ! grep -q '^four_state: cannot run' build/four_state_fault.log; then \
+		echo "four-state-fault: the check failed on a core reset that needs 41 cycles, as it must"; \
+	else \
+		echo "four-state-fault: long-reset fault NOT caught"; \
+		exit 1; \
+	fi
 
 -include flow/flow.mk
 
@@ -138,7 +152,7 @@ drc-windows:
 # the project's own checks on one revision, each run even when another fails
 # Each list holds the checks of one revision's own layout; the base's also holds its planted faults. The
 # pin comparison reads both revisions' final databases, so it has a list of its own.
-own_checks_jackdaw_prc := four-state check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
+own_checks_jackdaw_prc := four-state four-state-fault check-floorplan scan-shift scan-shift-fault idle-ratio idle-ratio-fault slvt-share \
 	slvt-share-fault check-floorplan-fault views-check-fault netlist-check-fault
 own_checks_jackdaw_prc_narrow := check-floorplan scan-shift idle-ratio slvt-share views-check
 own_checks_both := compare-pins compare-pins-fault

@@ -951,12 +951,72 @@ The testbench picks the expected streams by the DICT register, so each run works
 sign-off bench runs at the configured D = 16 only, because it may not override parameters. The
 bounds D = 24 and 32 are covered by the model's self-test, and a run of the testbench at those sizes
 is not made yet.
-Besides the testbench, the four-state Icarus run (``make four-state``) checks on every cycle after
-both resets, held at their minimum lengths, that no control output is unknown, the floorplan check
-script (``make check-floorplan``) holds the placed design to the floorplan targets, and the sign-off
-command checks the rest. A scan shift simulation through every chain (``make scan-shift``) and the
-idle-ratio script (``make idle-ratio``) run on the final netlist, each with a planted fault that it
-must catch.
+Besides the testbench, the four-state Icarus run (``make four-state``, described below) checks the
+resets at their minimum lengths, the floorplan check script (``make check-floorplan``) holds the
+placed design to the floorplan targets, and the sign-off command checks the rest. A scan shift
+simulation through every chain (``make scan-shift``) and the idle-ratio script (``make idle-ratio``)
+run on the final netlist, each with a planted fault that it must catch.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run builds the RTL with the SRAM and clock-gate models in Icarus and starts each case
+from power-up, with every register and SRAM word unknown and both clocks running. Each reset pulse
+lasts exactly its minimum length: ``rst_n`` is sampled low by 40 ``clk`` edges and ``presetn`` by 4
+``pclk`` edges. The testbench counts the edges of every pulse and fails one of any other length. No
+page, notice or register write is sent, ``in_valid`` stays low and ``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Resets
+   * - ``together``
+     - Both, released at the same instant
+   * - ``core_first``
+     - Both, overlapping, with ``rst_n`` released 20 ns (18 ``clk`` cycles) before ``presetn``
+   * - ``apb_first``
+     - Both, overlapping, with ``presetn`` released 20 ns before ``rst_n``
+   * - ``apb_then_core``
+     - ``presetn`` alone, then ``rst_n`` alone, released 500 ns (450 ``clk`` cycles) after
+       ``presetn``, which stays high. The core is still in its power-up state when its reset starts.
+   * - ``core_then_apb``
+     - ``rst_n`` alone, then ``presetn`` alone, released 500 ns after ``rst_n``, which stays high.
+       The APB slave is still in its power-up state when its reset starts.
+   * - ``core_again``
+     - Both together, then ``rst_n`` alone with ``presetn`` high, from the idle state
+   * - ``apb_again``
+     - Both together, then ``presetn`` alone with ``rst_n`` high, from the idle state
+
+With r the first cycle of ``rst_n`` low, as in the interface document's core reset timing,
+``in_ready``, ``out_valid`` and ``out_abort`` are checked in the middle of every ``clk`` cycle from
+cycle r+4 of the first core reset to the end of the case, and ``out_last`` from the first release of
+``rst_n``. ``pready`` is checked in the middle of every ``pclk`` cycle from the second cycle of the
+first APB reset, and ``pslverr`` from the first release of ``presetn``. ``out_last`` and ``pslverr``
+have no defined value in reset, and from power-up ``out_last`` is unknown in cycle r+4 and known from
+r+5. After the last release, and in ``core_again`` and ``apb_again`` also before the second reset,
+the block idles for 400 ns, past the count table clear and the fresh snapshot, and then every
+register is read, and ``prdata`` must be known. A case passes when no checked value is unknown and
+every pulse has its length. The script runs the seven cases one after another and fails if the
+build fails or a case fails, runs past 60 s, ends with an error or prints a line that it does not
+expect.
+
+``make four-state-fault`` runs the same cases on a copy of the RTL in which the core reset asserts
+only after ``rst_n`` has been low for 41 cycles, and passes only if the check then fails with unknown
+outputs.
+
+The check finds unknown values, not wrong ones, and has these limits:
+
+* It shows that the minimum lengths leave no control output unknown and that ``in_ready``,
+  ``out_valid`` and ``out_abort`` are known by cycle r+4. It cannot show that 40 cycles are needed.
+  A core reset cut to one cycle inside the block also passes every case, so the part of the minimum
+  that lets the APB side see the core reset and clear its half of the snapshot handshake is not
+  tested here.
+* Icarus takes the false branch of an ``if`` whose condition is unknown, so an unknown state that
+  reaches an output only through such a condition stays hidden.
+* The cases are idle. Resets in mid-traffic and an access in the first cycle after each reset are
+  runs of the testbench.
 
 Surviving mutants and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -187,11 +187,11 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 8 seconds in a clean clone of 1601656 beside a detailed router, and 14 minutes 7 seconds at release 1.0's commit beside a sign-off run; 27 to 30 minutes in early landings) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check and its planted fault, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 8 seconds in a clean clone of 1601656 beside a detailed router, and 14 minutes 7 seconds at release 1.0's commit beside a sign-off run; 27 to 30 minutes in early landings) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
-| `make four-state` | Four-state Icarus run from both resets; no control output may be unknown |
+| `make four-state` | Four-state Icarus run of seven reset cases from power-up, each reset held for exactly its minimum length; no control output may be unknown (specification, Verification) |
 | `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed; OpenROAD runs at `FLOW_THREADS` (10 by default, as the runs of record) and the detailed router at `FLOW_ROUTE_THREADS` (14); `reports/stage_times.txt` gets each stage's wall time, and each log names the machine (`scripts/machine.sh`) |
 | `make` | Both revisions' flows to the final database and GDS, and their hand-off views |
 | `make views` | Hand-off views in `build/jackdaw_prc/views/` (`FLOW_BLOCK=jackdaw_prc_narrow`: the revision's, in its own folder; see the integration notes) |
@@ -208,10 +208,11 @@ stand in `signoff/pending`.
 | `make signoff` | Both revisions from the checkout (side by side once the base is placed, one detailed router at a time), then for each revision as soon as it is built the whole sign-off with `--record` (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`, at `SIGNOFF_THREADS`, 5) and its own checks (on the base every check and its planted fault, on the revision its floorplan check, scan shift, idle ratio, SLVT share and views check), and last the pin comparison of both final databases and its faults; a revision whose build fails is not signed off and make fails. `build/machine.txt` names the machine and `build/signoff_times.txt` lists each step's wall time |
 | `make placement-map` | Picture of a database's macros and cells by threshold flavour, without grid and wires (`MAP_STAGE`, `final` by default), in `build/NAME/images/STAGE.placement.png`; it fails over 400 KB |
 
-Each own check is seen to fail once on a planted fault: `check-floorplan-fault`, `scan-shift-fault`,
-`idle-ratio-fault`, `slvt-share-fault`, `views-check-fault`, `compare-pins-fault` (a moved north pin,
-then two swapped east pins) and `netlist-check-fault` (the frozen netlist with one inverter resized),
-and the four-state check through the sign-off's `faults` check.
+Each own check is seen to fail once on a planted fault: `four-state-fault` (a core reset that needs
+`rst_n` low for 41 cycles), `check-floorplan-fault`, `scan-shift-fault`, `idle-ratio-fault`,
+`slvt-share-fault`, `views-check-fault`, `compare-pins-fault` (a moved north pin, then two swapped
+east pins) and `netlist-check-fault` (the frozen netlist with one inverter resized). The sign-off's
+`faults` check also sees the four-state check fail on a core reset that never asserts.
 
 The narrow revision is one flow with the base: `FLOW_BLOCK=jackdaw_prc_narrow` runs the base's
 scripts with the settings of `flow/jackdaw_prc_narrow/setup.tcl` read after the base's (55% starting
