@@ -57,7 +57,7 @@ own checks ran on both final databases in the same run, and each planted fault w
 
 | Own check | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|
-| Four-state reset check (RTL) | pass, 317 checks, 0 unknown | the same RTL |
+| Four-state reset check (RTL) | pass: 7 reset cases at the minimum lengths, 6,012 `clk` and 654 `pclk` cycles and 72 reads checked, 0 unknown, run on the same RTL at commit f9753d1, not in rel1; a core reset that needs 41 cycles fails it. It finds unknown values only, so it cannot show that 40 cycles are needed | the same RTL |
 | Floorplan check | 53 passed; a moved pin fails it | 54 passed |
 | Scan shift on the final netlist | pass; a cut and a swapped chain fail it | pass |
 | Idle ratio | 6.91%; every clock gate held open fails it (131.58%) | 7.09% |
