@@ -195,24 +195,26 @@ stand in `signoff/pending`.
 | `make four-state` | Four-state Icarus run of seven reset cases from power-up, each reset held for exactly its minimum length; no control output may be unknown (specification, Verification) |
 | `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed; OpenROAD runs at `FLOW_THREADS` (10 by default, as the runs of record) and the detailed router at `FLOW_ROUTE_THREADS` (14); `reports/stage_times.txt` gets each stage's wall time, and each log names the machine (`scripts/machine.sh`) |
 | `make` | Both revisions' flows to the final database and GDS, and their hand-off views |
-| `make views` | Hand-off views in `build/jackdaw_prc/views/` (`FLOW_BLOCK=jackdaw_prc_narrow`: the revision's, in its own folder; see the integration notes) |
+| `make views` | Hand-off views in `build/jackdaw_prc/views/` (`FLOW_BLOCK=jackdaw_prc_narrow`: the revision's, in its own folder; see the integration notes), then the views check (each Liberty view loads, clock to output grows from fast to slow) and the netlist check (every master of the netlist view has a Liberty model, and none is a tap, filler or decap) |
 | `make STAGE FLOW_BLOCK=jackdaw_prc_narrow` | A stage of the narrow revision, in `build/jackdaw_prc_narrow/`; it starts from the base's `synth.v` and stops unless its sha256 is the frozen netlist's |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-narrow` | The same check on the narrow revision, with its own outline |
 | `make compare-pins` | Compares the narrow revision's pins and macros with the base's on both floorplans (`PINS_STAGE=final` on both final databases; the script alone with `PINS_BASE_STAGE` reads the base at another stage) |
 | `make scan-shift` | Traces and shifts every scan chain of the final netlist (add `FLOW_BLOCK=jackdaw_prc_narrow` for the revision, here and in the next two) |
 | `make idle-ratio` | Idle over workload standard-cell power at SS on the final netlist, limit 15% |
-| `make slvt-share` | SLVT share of the final cells, limit 28% |
+| `make slvt-share` | SLVT share of the final cells, limit 28%, and the SLVT cells on the clock nets traced from `clk` and `pclk`, limit 0 |
 | `make congestion-map` | Track usage per layer from the routed database |
 | `make drc-seed DRC_SEED=N` | A DRC-only sign-off run with another draw of windows on the final GDS, in `build/signoff/NAME_drc_seedN` (`FLOW_BLOCK` names the revision; builds nothing) |
 | `make drc-windows` | Counts the windows that the sign-off run and every `drc-seed` run on the same final GDS judged (`scripts/drc_windows.py`) |
-| `make signoff` | Both revisions from the checkout (side by side once the base is placed, one detailed router at a time), then for each revision as soon as it is built the whole sign-off with `--record` (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`, at `SIGNOFF_THREADS`, 5) and its own checks (on the base every check and its planted fault, on the revision its floorplan check, scan shift, idle ratio, SLVT share and views check), and last the pin comparison of both final databases and its faults; a revision whose build fails is not signed off and make fails. `build/machine.txt` names the machine and `build/signoff_times.txt` lists each step's wall time |
+| `make signoff` | Both revisions from the checkout (side by side once the base is placed, one detailed router at a time), then for each revision as soon as it is built the whole sign-off with `--record` (`build/signoff/jackdaw_prc`, `build/signoff/jackdaw_prc_narrow`, at `SIGNOFF_THREADS`, 5) and its own checks (on the base every check and its planted fault, on the revision its floorplan check, scan shift, idle ratio, SLVT share, views check and netlist check), and last the pin comparison of both final databases and its faults; a revision whose build fails is not signed off and make fails. `build/machine.txt` names the machine and `build/signoff_times.txt` lists each step's wall time |
 | `make placement-map` | Picture of a database's macros and cells by threshold flavour, without grid and wires (`MAP_STAGE`, `final` by default), in `build/NAME/images/STAGE.placement.png`; it fails over 400 KB |
 
 Each own check is seen to fail once on a planted fault: `four-state-fault` (a core reset that needs
 `rst_n` low for 41 cycles), `check-floorplan-fault`, `scan-shift-fault`, `idle-ratio-fault`,
-`slvt-share-fault`, `views-check-fault`, `compare-pins-fault` (a moved north pin, then two swapped
-east pins) and `netlist-check-fault` (the frozen netlist with one inverter resized). The sign-off's
+`slvt-share-fault`, `slvt-clock-fault` (one clock buffer swapped to SLVT), `views-check-fault`,
+`views-netlist-check-fault` (the netlist view written with only the LVT fillers, decaps and tap
+removed), `compare-pins-fault` (a moved north pin, then two swapped east pins) and
+`netlist-check-fault` (the frozen netlist with one inverter resized). The sign-off's
 `faults` check also sees the four-state check fail on a core reset that never asserts.
 
 The narrow revision is one flow with the base: `FLOW_BLOCK=jackdaw_prc_narrow` runs the base's
