@@ -90,6 +90,12 @@ What is not signed off, or rests on less than a full check:
   no device. It has no antenna rules.
 - The narrow revision's setup margin at SS is 4.0 ps, under the ECO's own 10 ps target (the
   specification asks for no negative slack).
+- The netlist view of both revisions keeps every RVT and SLVT filler and decap, because 2eff44b's
+  views stage removed only the LVT ones by name. None of them has a Liberty or simulation model, so
+  a parent's timer makes black boxes of them. The flow now removes every master of a physical-only
+  LEF class and the netlist check fails on any, but release 1.0's views have not been written again.
+- No own check counted SLVT cells on release 1.0's clock nets. Its ECO did not reach the last-round
+  step that could swap a clock driver to SLVT, and that step is now removed.
 
 ## Release 1.1, not made yet
 
