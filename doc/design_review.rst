@@ -236,8 +236,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        and names its fallback to a full re-route.
      - r14 and n08 (run records): the ECO's swap changed 394 and 156 cells. Both incremental
        routes stopped again with DRT-1231 in their third pass, on SI and SE pins of unchanged
-       flops; the likely cause read in the router's source (run record r14 and n08). The ECO tries
-       the incremental route once, then routes in full.
+       flops; the likely cause read in the router's source (run record r14 and n08). The ECO now
+       routes every round in full, and tries the incremental route only with ECO_INCREMENTAL=1.
      - Flavours met; the incremental ECO route open
    * - F
      - Moderate

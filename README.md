@@ -119,8 +119,9 @@ reached (run records rel1b, r14 and n08):
   not touch, of masters present before routing; the router's source points to the likely cause (run record r14 and
   n08). Its retry stopped the same way on two SE pins, and n08's incremental route stopped in its third
   pass on an SE pin: every incremental ECO route of this design has stopped so (r09, r10, r14, n08).
-  The ECO now tries once and routes that round and its later rounds in full (about 55 minutes each at
-  14 threads), so release 1.1's ECO does not meet its 45-minute aim. r14's base then met every
+  The ECO now routes every round in full (about 55 minutes each at 14 threads) and tries the
+  incremental route only with `ECO_INCREMENTAL=1`, so release 1.1's ECO does not meet its 45-minute
+  aim. r14's base then met every
   target of the ECO after one routed round (setup +6.7 ps at SS on its extraction, under the 10 ps
   that the issue asks; hold +5.0 ps at FF; port registers within 21.4 ps); no sign-off run judged it.
 - Each stage's wall time goes to `reports/stage_times.txt` and each log names its machine.
@@ -178,8 +179,8 @@ from its last routed round of the same inputs (each routed round's database carr
 ECO's input hash), so a stop loses at most the stage or round that was running. On the machine of
 rel1b the stages took (r14 and n08, both revisions side by side): synthesis 0.7 minutes, placement
 9 to 10, the tree stage 7 (base) and 15 (revision), global routing 3, detailed routing 53 and 60
-minutes at 14 threads, and the ECO's first repair 14 minutes and its incremental route about 25
-minutes to the third pass.
+minutes at 14 threads, and the ECO's first repair 14 minutes. An incremental ECO route
+(`ECO_INCREMENTAL=1`) took about 25 minutes to the third pass, where each of them stopped.
 
 ## Tools
 
