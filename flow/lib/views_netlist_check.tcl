@@ -13,26 +13,31 @@ if {![file isfile $netlist] || [file size $netlist] == 0} {
 read_platform
 
 # Count the masters of the block's instances
-# A line of write_verilog's output is a declaration, an instance's first line, a connection or an end;
-# any other line stops the check, so that no instance goes uncounted.
+# A line of write_verilog's output is a declaration, an end, or part of an instance, which begins with
+# its master and name and ends with ");". Any other line stops the check, so that no instance goes
+# uncounted.
 set masters [dict create]
 set unparsed {}
 set in_module 0
 set in_header 0
+set in_instance 0
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
     set text [string trim $line]
-    if {[regexp "^module $design_name\\M" $text]} {
+    if {$in_header || $in_instance} {
+        set ended [string match "*);" $text]
+        set in_header [expr {$in_header && !$ended}]
+        set in_instance [expr {$in_instance && !$ended}]
+    } elseif {[regexp "^module $design_name\\M" $text]} {
         set in_module 1
         set in_header [expr {![string match "*);" $text]}]
-    } elseif {$in_header} {
-        set in_header [expr {![string match "*);" $text]}]
-    } elseif {$text eq "" || [string match //* $text] || [string match .* $text] || $text eq ");"} {
+    } elseif {$text eq "" || [string match //* $text]} {
         continue
     } elseif {[regexp {^(input|output|inout|wire|assign|endmodule|supply0|supply1)\M} $text]} {
         continue
     } elseif {$in_module && [regexp {^([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $text -> master]} {
         dict incr masters $master
+        set in_instance [expr {![string match "*);" $text]}]
     } else {
         lappend unparsed $text
     }
@@ -40,6 +45,10 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {!$in_module} {
     puts "NETLIST FAIL: no module $design_name in $netlist"
+    exit 1
+}
+if {$in_header || $in_instance} {
+    puts "NETLIST FAIL: $netlist ends inside the module's header or an instance"
     exit 1
 }
 if {[llength $unparsed] > 0} {
