@@ -8,152 +8,128 @@ page in flight aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 a
 SRAM macros, and the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a
 narrower outline.
 
-![Base outline, release 1.0's final database: macros, and cells by threshold flavour](doc/images/jackdaw_prc_rel1_placement.png)
+![Base outline, run rel2's final database: macros, and cells by threshold flavour](doc/images/jackdaw_prc_rel2_placement.png)
 
-The picture is the base outline's final database of release 1.0 (run rel1, commit 2eff44b): the
-page buffer's two SRAM columns on the west, the count banks in the centre, page-in pins west,
-page-out pins east, APB, clocks and scan south. Cells are coloured by threshold flavour (RVT blue,
-LVT orange, SLVT red) and the clock tree's buffers green; the power grid and the wires are left out.
-`make placement-map` draws it (`scripts/placement_shapes.tcl`, then `scripts/placement_map.py`,
-which fails on a picture over 400 KB). The narrow revision's is
-`doc/images/jackdaw_prc_narrow_rel1_placement.png`.
+The picture is the base outline's final database of run rel2 (commit dad6a4d): the page buffer's two SRAM
+columns on the west, the count banks in the centre, page-in pins west, page-out pins east, APB,
+clocks and scan south. Cells are coloured by threshold flavour (RVT blue, LVT orange, SLVT red) and
+the clock tree's buffers green; the power grid and the wires are left out. `make placement-map` draws
+it (`scripts/placement_shapes.tcl`, then `scripts/placement_map.py`, which fails on a picture over
+400 KB). The narrow revision's is `doc/images/jackdaw_prc_narrow_rel2_placement.png`.
 
 ## Releases
 
 | Release | Commit | Tag | State |
 |---|---|---|---|
-| 1.0 | 2eff44b | `v1.0`, where tags are kept | The release of record: both revisions SIGNOFF PASS in the run rel1 |
-| 1.1 | not made yet | | The flow changes of its issue are in; its run of record has not run (see "Release 1.1, not made yet") |
+| 1.0 | 2eff44b | `v1.0`, where tags are kept | The release of record: both revisions SIGNOFF PASS in run rel1. Its netlist views keep every RVT and SLVT filler and decap |
+| 1.1 | not made yet | | Run rel2 at dad6a4d: the base SIGNOFF PASS, the narrow revision SIGNOFF FAIL on one hold endpoint (-2.8 ps at FF) |
 
-A clone without tags finds release 1.0 by its hash. To build it:
+A clone without tags finds release 1.0 by its hash. To build a release or the current flow:
 
 ```
-git checkout 2eff44b
+git checkout 2eff44b        # or dad6a4d, the flow of run rel2
 ln -s /var/cache/SOME_EMPTY_FOLDER build
 make signoff
 ```
 
-On the machine of rel1 that takes 10 to 11 hours, more than one session; each stage reruns only when
-its inputs' content changes and a stopped ECO resumes from its last routed round, so `make signoff`
-started again in the same checkout goes on where it stopped. Its figures repeat exactly only on a
-machine like the one that made them. On an AMD EPYC of family 19h (AVX2 and FMA, no AVX-512; 15
-cores) the flow of 2eff44b repeated rel1's logs line for line to global routing on both revisions
-(run rel1b in `runs/index.rst`), while a rebuild on an Intel Xeon at 2.00 GHz with AVX-512 gave the
-tree stage of run r10 instead (1,519 hold buffers against 1,521) and another global route.
+Release 1.0's build took 10 to 11 hours over several sessions, and rel2's about 4.5 hours to the
+narrow revision's sign-off, on an AMD EPYC of family 19h (15 cores, 47 GiB, AVX2 and FMA, no
+AVX-512). Each stage reruns only when its inputs' content changes and a stopped ECO resumes from its
+last routed round, so `make signoff` started again in the same checkout goes on where it stopped.
+Figures repeat exactly only on a machine like the one that made them: on this machine the flow of
+2eff44b repeated rel1's logs line for line to global routing (run rel1b), while an Intel Xeon with
+AVX-512 gave another tree stage.
 
-## Release 1.0
+## Run rel2, toward release 1.1
 
-Release 1.0 is commit 2eff44b (tag `v1.0`). Its figures come from the release run rel1, `make signoff`
-in a clean checkout of that commit with an empty HOME and `build/` a link to a cache folder. Both
-revisions end SIGNOFF PASS:
+Run rel2 built both revisions in one `make signoff` from a clean checkout, with every stage at the
+flow inputs of dad6a4d (the stages from 3e09673, which dad6a4d changes only in the netlist check).
+The flow sets the threshold flavours at the tree stage (RVT, and LVT or SLVT only on paths within
+20 ps), keeps 40 ps of setup margin in the tree stage's hold repair and 10 ps at global routing, trims
+the free-running island's clock delay chain on the narrow revision, and routes each ECO round in full.
+Its netlist view leaves out every physical-only master, and its ECO never swaps a clock driver to
+SLVT. Both revisions' ECOs met every one of their own targets after one routed round. The verdicts
+come from `signoff run --record` on each revision's final database:
 
 | Revision | Verdict | Not applicable, and why |
 |---|---|---|
 | `jackdaw_prc` | SIGNOFF PASS, 29 passed | frozen (the base freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view), levels (no hardened block), record (figures written with `--record`) |
-| `jackdaw_prc_narrow` | SIGNOFF PASS, 29 passed, `[frozen]` with 0 changes of logic, ports and pin order against the base's final database | antenna, rebuilt, levels, faults (no planted fault of its own), record |
+| `jackdaw_prc_narrow` | SIGNOFF FAIL, 28 passed, slack failed: hold at FF -2.8 ps from `wn_page[17]` to `u_ingest.wn_page_q[17]`, 1 of 26,222 endpoints (func and shift); `[frozen]` passes with 0 changes of logic, ports and pin order | antenna, rebuilt, levels, faults (no planted fault of its own), record |
 
-`signoff run --release` on each revision's final database of the same run ends SIGNOFF PASS with 30
-passed (the record compared with `runs/signoff.csv`), and `signoff/pending` is empty. The project's
-own checks ran on both final databases in the same run, and each planted fault was caught:
+The ECO's own timing on its round-1 extraction read the worst hold at FF as +1.9 ps, so its hold
+margin does not cover the difference between its timing and sign-off's on this input-port path.
+`signoff/pending` is empty: the miss is the design's, not the tool's. The project's own checks ran on
+both final databases:
 
 | Own check | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|
-| Four-state reset check (RTL) | pass: 7 reset cases at the minimum lengths, 6,012 `clk` and 654 `pclk` cycles and 72 reads checked, 0 unknown, run on the same RTL at commit f9753d1, not in rel1; a core reset that needs 41 cycles fails it. It finds unknown values only, so it cannot show that 40 cycles are needed | the same RTL |
+| Four-state reset check (RTL) | pass, 7 reset cases, 6,012 `clk` and 654 `pclk` cycles and 72 reads checked, 0 unknown; a core reset that needs 41 cycles fails it | the same RTL |
 | Floorplan check | 53 passed; a moved pin fails it | 54 passed |
 | Scan shift on the final netlist | pass; a cut and a swapped chain fail it | pass |
-| Idle ratio | 6.91%; every clock gate held open fails it (131.58%) | 7.09% |
-| SLVT share | 1.16%; every RVT cell swapped to SLVT fails it | 1.02% |
+| Idle ratio | 6.84%; every clock gate held open fails it (131.67%) | 6.72% |
+| SLVT share and clock nets | 1.10% (805 of 72,965 cells), and none of the 14,635 cells on the 1,932 clock nets is SLVT; every RVT cell swapped to SLVT fails it, and so does one clock buffer swapped to SLVT | 0.87% (630 of 72,774 cells), and none of the 14,605 cells on the 1,902 clock nets is SLVT |
 | Views check | pass; the slow view read as the fast one fails it | pass |
+| Netlist view check | pass, 72,977 instances of 94 masters; the view written with only the LVT fillers removed fails it (119,122 RVT and SLVT fillers and decaps) | pass, 72,786 instances of 93 masters |
 | Frozen netlist | | every stage starts from the base's netlist by hash; one resized inverter stops it |
-| Pin comparison | | pass; a moved north pin and two swapped east pins fail it |
+| Pin comparison | | pass: west 287, north 29 and south 102 pins as the base's, 260 east pins in the base's order, 12 macros in the base's places; a moved north pin and two swapped east pins fail it |
 
-The run's stages were built across sessions from one build cache. `make signoff` started in the clean
-checkout at commit bcaea31. Commit 5862105 mended the ECO script while the run went on, so the ECO
-and the stages after it were built at its inputs, and no later commit up to the tag changed an input
-of the flow. Each stage's input hash therefore matched, no stage was built twice, and the run at the
-tag found every stage current and ran both sign-off runs and the own checks (rel1 in
-`runs/index.rst`).
-
-What is not signed off, or rests on less than a full check:
+What else is not signed off, or rests on less than a full check:
 
 - Every timing and power figure rests on the SRAMs' typical-only models with a 10% derate, so it is
   an estimate. The SRAM macros are black boxes to DRC and LVS, taken as their LEF pins.
-- The narrow revision's port registers of `clk` are 31.2 ps from the mean clock arrival at FF, 1.2 ps
-  outside the specification's 30 ps. Sign-off's own bar (55.6 ps) passes, so no sign-off item is
-  open for it and it cannot stand in `signoff/pending`. The ECO's balance step found no leaf move
-  for its 44 late port registers.
-- The DRC deck judges a fifth of the die's windows a run, drawn by seed and weighted to windows with
-  more signal wires. On the base's final GDS the default draw and seeds 1 to 27 judged 265 of 294
-  windows, and on the revision's the default draw and seeds 1 to 17 judged 242 of 280, each run with
-  no marker (counts after the tag, on the same GDS). The rest, mostly over the SRAMs and along the west edge, have not been judged.
+- `signoff run --release` has not run on rel2's databases.
+- The DRC deck judges a fifth of the die's windows a run, drawn by seed. On rel2's GDS only the
+  default draw of each revision's sign-off run has been judged; `make drc-seed` and `make drc-windows`
+  have not run.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
   no device. It has no antenna rules.
-- The narrow revision's setup margin at SS is 4.0 ps, under the ECO's own 10 ps target (the
-  specification asks for no negative slack).
+- Setup at SS is +3.2 ps on the base and +4.7 ps on the revision, where release 1.0's base had
+  +22.7 ps (the specification asks for no negative slack).
+- Every incremental ECO route of this design stopped with DRT-1231, so each ECO round routes every
+  net again (52 to 65 minutes at 14 threads) and the ECO does not meet its 45-minute aim.
+- The base's views were checked, signed off and its own checks run by hand in the run's checkout after
+  the first views run stopped in the netlist check's parser (run record rel2).
+
+## Release 1.0
+
+Release 1.0 is commit 2eff44b (tag `v1.0`), built by `make signoff` in run rel1 in 10 to 11 hours
+over several sessions. Both revisions ended SIGNOFF PASS, and `signoff run --release` passed on both;
+its figures are in run record rel1. Its faults:
+
 - The netlist view of both revisions keeps every RVT and SLVT filler and decap, because 2eff44b's
-  views stage removed only the LVT ones by name. None of them has a Liberty or simulation model, so
-  a parent's timer makes black boxes of them. The flow now removes every master of a physical-only
-  LEF class and the netlist check fails on any, but release 1.0's views have not been written again.
-- No own check counted SLVT cells on release 1.0's clock nets. Its ECO did not reach the last-round
-  step that could swap a clock driver to SLVT, and that step is now removed.
-
-## Release 1.1, not made yet
-
-Release 1.0 stays the release of record. Release 1.1's issue asks for the same design and targets,
-rebuilt in one `make signoff` run with the closure work at the stage that causes it. What it has
-reached (run records rel1b, r14 and n08):
-
-- Flavours before routing: the tree stage swaps the logic to RVT and keeps LVT or SLVT only on paths
-  within 20 ps (`flow/lib/flavours.tcl`). The ECO's swap then changed 394 cells on the base and 156 on
-  the revision, where release 1.0's changed about 16,200 on each. The idle ratio and SLVT share of
-  these databases have not been measured yet (their final databases were not reached).
-- No hold buffer on a setup-critical path: hold repair keeps 40 ps of setup at the tree stage and
-  10 ps at global routing. Global routing and the route stage meet setup at SS on their own parasitics
-  on both revisions (+1.1 / +1.5 ps on the base, +0.8 / +0.8 ps on the revision; release 1.0's base:
-  -32.2 / -27.1 ps).
-- The revision's clock: the tree stage trims the free-running island's delay chain, and the ECO's
-  first extraction of the routed revision read its port registers within 21.0 ps of the mean at SS,
-  TT and FF (release 1.0: 46.5 ps there, 31.2 ps at sign-off).
-- The ECO routes only the changed nets, and names its fallback to a full re-route. On r14 the
-  incremental route stopped again with DRT-1231 in its third pass, on two scan pins that the round did
-  not touch, of masters present before routing; the router's source points to the likely cause (run record r14 and
-  n08). Its retry stopped the same way on two SE pins, and n08's incremental route stopped in its third
-  pass on an SE pin: every incremental ECO route of this design has stopped so (r09, r10, r14, n08).
-  The ECO now routes every round in full (about 55 minutes each at 14 threads) and tries the
-  incremental route only with `ECO_INCREMENTAL=1`, so release 1.1's ECO does not meet its 45-minute
-  aim. r14's base then met every
-  target of the ECO after one routed round (setup +6.7 ps at SS on its extraction, under the 10 ps
-  that the issue asks; hold +5.0 ps at FF; port registers within 21.4 ps); no sign-off run judged it.
-- Each stage's wall time goes to `reports/stage_times.txt` and each log names its machine.
-
-Not reached: one `make signoff` run from a clean checkout in one session, its sign-off and own checks,
-`signoff run --release`, and the DRC windows of its final GDS. Until that run, every figure below is
-release 1.0's.
+  views stage removed only the LVT ones by name. None of them has a Liberty or simulation model, so a
+  parent's timer makes black boxes of them. Its views have not been written again.
+- No own check counted SLVT cells on its clock nets. Its ECO did not reach the last-round step that
+  could swap a clock driver to SLVT.
+- The narrow revision's port registers of `clk` are 31.2 ps from the mean clock arrival at FF, 1.2 ps
+  outside the specification's 30 ps, and its setup margin at SS is 4.0 ps.
+- Its DRC draws judged 265 of the base's 294 windows and 242 of the revision's 280; the rest, mostly
+  over the SRAMs and along the west edge, have not been judged. Its timing and power figures rest on
+  the SRAMs' typical-only models, and the kit has no LVS deck or antenna rules.
 
 ## Targets and results
 
-Both columns come from release 1.0's run rel1 (`make signoff` at 2eff44b): the sign-off runs and the own checks on each
-revision's final database and its own extraction. Figures marked (est.) rest on the SRAMs'
-typical-only models.
+Both columns come from run rel2 (commit dad6a4d, not a release): the sign-off runs and the own checks on each revision's
+final database and its own extraction. Figures marked (est.) rest on the SRAMs' typical-only models.
 
 | Target | Specification | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +22.7 ps at SS; hold +7.4 ps at FF, +12.8 ps at SS (est.) | setup +4.0 ps at SS; hold +7.8 ps at FF, +15.0 ps at SS (est.) |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +3.2 ps at SS; hold +5.3 ps at FF, +16.3 ps at SS (est.) | setup +4.7 ps at SS; hold -2.8 ps at FF (one endpoint, `wn_page[17]`), +27.9 ps at SS (est.), so hold misses |
 | Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and the final netlist | 588, the same netlist |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count; run r01) | the same netlist |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 73,366 at the end | 73,452 at the end |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 72,965 at the end | 72,774 at the end |
 | Outline | die 27,140 to 27,790 um2 (base), 25,100 to 25,700 um2 (narrow) | 208.44 x 131.76 um, 27,464 um2 | 192.78 x 131.76 um, 25,401 um2 |
-| Starting utilization | 51% (base), 55% (narrow) | 50.8%, aspect 1.602; 57.1% at the end | 55.0%, core 188.46 x 127.44 um; 61.9% at the end |
+| Starting utilization | 51% (base), 55% (narrow) | 50.8%, aspect 1.602; 57.0% at the end | 55.0%, core 188.46 x 127.44 um; 61.6% at the end |
 | Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | the same chains; the shift simulation passes on its final netlist |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 24.7 / 23.3 / 24.0 ps at SS / TT / FF | 28.7 / 29.2 / 31.2 ps at SS / TT / FF, so FF misses by 1.2 ps (sign-off's 55.6 ps passes) |
-| Clock-pin slew | at most 60 ps at typical | 38.7 ps worst | 53.3 ps worst |
-| Signal slew | at most 320 ps | 298.6 ps worst (FF) | 306.0 ps worst (FF) |
-| SLVT share | at most 28% of cells | 1.16% (852 of 73,366 cells) | 1.02% (749 of 73,452 cells) |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 24.9 / 22.4 / 22.5 ps at SS / TT / FF | 20.1 / 18.2 / 21.9 ps at SS / TT / FF |
+| Clock-pin slew | at most 60 ps at typical | 45.5 ps worst | 53.7 ps worst |
+| Signal slew | at most 320 ps | 294.6 ps worst (SS) | 299.9 ps worst (SS) |
+| SLVT share | at most 28% of cells, none in flops, clock gates or clock buffers | 1.10% (805 of 72,965 cells); 0 SLVT cells on the clock nets | 0.87% (630 of 72,774 cells); 0 SLVT cells on the clock nets |
 | Global-route overflow | none | 0 on every layer | 0 on every layer |
-| Detailed routing, DRC, LVS | clean | 0 router markers on every route; DRC deck and GDS comparison pass | the same |
-| Static IR drop | 2% per rail | 1.17% VDD, 1.07% VSS (est.) | 1.18% VDD, 1.45% VSS (est.) |
-| Power on the sustained workload | reported | 86.29 mW at SS, of which 68.89 mW macros (est.) | 86.50 mW at SS, of which 68.91 mW macros (est.) |
-| Idle power | at most 15% of full-load standard-cell power | 6.91% (1.218 of 17.637 mW at SS, both terms, with the final database's SPEF); macros 1.602 and 33.322 mW beside it (est.) | 7.09% (1.264 of 17.822 mW); macros 1.602 and 33.322 mW (est.) |
+| Detailed routing, DRC, LVS | clean | 0 router markers on every route; DRC deck (default draw) and GDS comparison pass | the same |
+| Static IR drop | 2% per rail | 1.17% VDD, 1.09% VSS (est.) | 1.18% VDD, 1.45% VSS (est.) |
+| Power on the sustained workload | reported | 86.25 mW at SS, of which 68.89 mW macros (est.) | 86.41 mW at SS, of which 68.91 mW macros (est.) |
+| Idle power | at most 15% of full-load standard-cell power | 6.84% (1.203 of 17.595 mW at SS, both terms, with the final database's SPEF); macros 1.602 and 33.322 mW beside it (est.) | 6.72% (1.192 of 17.743 mW); macros 1.602 and 33.322 mW (est.) |
 | Pins of the revision | west, north and south as the base's; east in the base's order at the base's y | | west 287, north 29 and south 102 pins equal to the base's by name, layer and rectangle; 260 east pins in the base's order at the base's y on the revision's edge; 12 macros in the base's places |
 
 ## How the design got here
@@ -167,20 +143,18 @@ The run records in `runs/index.rst` give each run that decided something, failed
 closed class by class from r07 (routing, DRC, LVS, slack, clocks, electrical and IR open) through
 r10 and r13 on the base and n06 and n07 on the revision, which each passed sign-off on databases that
 were not made by one plain `make`. rel1 is the first run in which `make signoff` built both revisions
-from a clean checkout.
+from a clean checkout, and rel2 the first in which one `make signoff` did it in one session.
 
-`make signoff` at release 1.0 needed about 10 to 11 hours, more than one session: each revision took
-about 1.5 hours to its routed database and 2 to 3.5 hours of ECO, each ECO round routing every net
-again. Only one detailed router runs at a time in 47 GB (24 to 28 GB each), under the flow's router
-lock (`FLOW_ROUTER_LOCK`), and since release 1.1's changes it runs at `FLOW_ROUTE_THREADS` (14).
-`make signoff` builds both revisions side by side once the base is placed, and signs each off as soon
-as it is built. Each stage reruns only when its inputs' content changes, and a stopped ECO resumes
-from its last routed round of the same inputs (each routed round's database carries a stamp of the
-ECO's input hash), so a stop loses at most the stage or round that was running. On the machine of
-rel1b the stages took (r14 and n08, both revisions side by side): synthesis 0.7 minutes, placement
-9 to 10, the tree stage 7 (base) and 15 (revision), global routing 3, detailed routing 53 and 60
-minutes at 14 threads, and the ECO's first repair 14 minutes. An incremental ECO route
-(`ECO_INCREMENTAL=1`) took about 25 minutes to the third pass, where each of them stopped.
+Release 1.0's `make signoff` needed 10 to 11 hours over several sessions, with two or three ECO
+rounds a revision. Run rel2's needed about 4.5 hours in one session to the revision's sign-off: each revision
+took about 1.5 hours to its routed database and about 2 hours of ECO, of which one full re-route of
+about 52 minutes and the wait for the other revision's router. Only one detailed router runs at a
+time in 47 GB (24 to 28 GB each), under the flow's router lock (`FLOW_ROUTER_LOCK`), at
+`FLOW_ROUTE_THREADS` (14). `make signoff` builds both revisions side by side once the base is placed,
+and signs each off as soon as it is built. Each stage reruns only when its inputs' content changes,
+and a stopped ECO resumes from its last routed round of the same inputs (each routed round's database
+carries a stamp of the ECO's input hash), so a stop loses at most the stage or round that was
+running. rel2's stage times are in its run record.
 
 ## Tools
 
