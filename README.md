@@ -169,7 +169,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check and its planted fault, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (14 minutes 8 seconds in a clean clone of 1601656 beside a detailed router, and 14 minutes 7 seconds at release 1.0's commit beside a sign-off run; 27 to 30 minutes in early landings) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check and its planted fault, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (12 minutes 3 seconds in a clean clone of 974d485 on an idle machine, 18 minutes at 749ee89 beside a detailed router) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
