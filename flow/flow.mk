@@ -56,7 +56,8 @@ flow_grt_inputs := flow/lib/grt.tcl $(flow_common) flow/lib/clock_report.tcl con
 flow_route_inputs := flow/lib/route.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/grt.hash
 flow_final_inputs := flow/lib/finish.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/eco.hash
 flow_eco_inputs := flow/lib/flavours.tcl $(flow_block_dir)/eco.tcl $(flow_block_dir)/eco_extract.tcl $(flow_block_dir)/eco_repair.tcl \
-	$(flow_block_dir)/eco_route.tcl $(flow_block_dir)/eco_balance.tcl $(flow_common) constraints/func.sdc $(FLOW_OUT)/route.hash
+	$(flow_block_dir)/eco_route.tcl $(flow_block_dir)/eco_balance.tcl $(flow_block_dir)/eco_reference.tcl $(flow_common) \
+	constraints/func.sdc $(FLOW_OUT)/route.hash
 
 .PHONY: synth floorplan pdn place cts grt route final eco flow-images check-floorplan check-floorplan-fault flow-force
 .DELETE_ON_ERROR:

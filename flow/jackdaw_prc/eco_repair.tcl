@@ -115,16 +115,20 @@ proc eco_restore_parasitics {} {
     }
 }
 source $block_dir/eco_balance.tcl
+source $block_dir/eco_reference.tcl
 
 # Report the figures and tell whether every target is met
+# Paths from the data inputs and to the outputs count with their clock's reference offset taken off
+# (eco_reference.tcl), so that a port path is met here only where sign-off's budget meets it too.
 proc eco_status {label} {
-    global corners data_slew_limit clock_slew_limit port_window eco_failures
+    global corners data_slew_limit clock_slew_limit port_window eco_failures reference_offsets
     set clean 1
     set eco_failures {}
+    set reference_offsets [reference_offsets]
     set line "eco: $label:"
     foreach corner $corners {
-        set setup [worst_slack $corner max]
-        set hold [worst_slack $corner min]
+        set setup [expr {min([worst_slack $corner max], [worst_port_slack $corner max $reference_offsets])}]
+        set hold [expr {min([worst_slack $corner min], [worst_port_slack $corner min $reference_offsets])}]
         set data 0
         set worst_data 0.0
         dict for {pin slew} [slew_misses $corner] {
@@ -473,9 +477,10 @@ proc split_wide_nets {pins} {
 # -32.2 ps on one endpoint, u_sequencer.enc_page[3] D, behind a tree-stage hold buffer (hold7739, HB4xp67,
 # 107 ps at SS), where the worst hold path through that buffer then had 51.1 ps of slack at FF and the
 # buffer gave 34.5 ps of it. A buffer goes only if every corner's worst hold path through it keeps the
-# hold margin once the buffer's own delay on that path is taken off, and none that drives a port.
+# hold margin (over the reference offset on a path from a data input) once the buffer's own delay on that
+# path is taken off, and none that drives a port.
 proc remove_needless_hold_buffers {} {
-    global block corners eco_setup_margin eco_hold_margin
+    global block corners eco_setup_margin eco_hold_margin reference_offsets
     # A path search frees the paths of the one before, so the setup paths are read out first
     set candidates {}
     foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
@@ -517,8 +522,13 @@ proc remove_needless_hold_buffers {} {
                 continue
             }
             set left [expr {[get_property $hold slack] - ($arrival_y - $arrival_a)}]
+            set target $eco_hold_margin
+            set clock [get_property $hold startpoint_clock]
+            if {[[get_property $hold startpoint] is_top_level_port] && $clock ne "" && $clock ne "NULL"} {
+                set target [expr {$target + [dict get $reference_offsets [get_name $clock] $corner]}]
+            }
             lappend margins [format "%s %.1f" $corner $left]
-            if {$left < $eco_hold_margin} {
+            if {$left < $target} {
                 set keep 1
             }
         }
@@ -546,14 +556,29 @@ proc remove_needless_hold_buffers {} {
 }
 
 # Delay each hold endpoint that repair_timing leaves, where setup allows it
+# A path from a data input must keep the margin over its clock's reference offset at the corner, which
+# repair_timing's one margin does not see.
 proc buffer_hold_leftovers {round} {
-    global eco_hold_margin
+    global eco_hold_margin corners reference_offsets
     set added 0
-    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        if {[$pin is_top_level_port]} {
-            continue
+    # A path search frees the paths of the one before, so the endpoints are read out first
+    set endpoints [dict create]
+    set worst_offset [tcl::mathfunc::max {*}[dict values [reference_offset_worst $reference_offsets]]]
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$eco_hold_margin + $worst_offset}] \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            set target $eco_hold_margin
+            set clock [get_property $path startpoint_clock]
+            if {[[get_property $path startpoint] is_top_level_port] && $clock ne "" && $clock ne "NULL"} {
+                set target [expr {$target + [dict get $reference_offsets [get_name $clock] $corner]}]
+            }
+            set pin [get_property $path endpoint]
+            if {[get_property $path slack] < $target && ![$pin is_top_level_port]} {
+                dict set endpoints [get_full_name $pin] $pin
+            }
         }
+    }
+    foreach pin [dict values $endpoints] {
         set setup 1e6
         foreach other [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
             set setup [expr {min($setup, [get_property $other slack])}]
