@@ -643,8 +643,12 @@ eco_step "data slews repaired"
 if {[worst_slack slow max] < $eco_setup_margin && [remove_needless_hold_buffers] > 0} {
     eco_restore_parasitics
 }
+# The resizer's buffer removal judges the merged net's slews on global routes, which the routed
+# database's nets do not give it: on rel2's narrow eco_1.odb it stopped with RSZ-0074 on place3428
+# (found route to 1 of 35 pins), with or without a fresh global route, and crashed in
+# getPinGridPositions with none. The setup repair therefore removes no buffer.
 if {[worst_slack slow max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 }
 eco_step "setup repaired"
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
