@@ -26,16 +26,16 @@ jackdaw_prc_narrow,bench_idle_start_ns,131
 jackdaw_prc_narrow,bench_workload_cycles,32000
 jackdaw_prc_narrow,bench_workload_end_ns,35715
 jackdaw_prc_narrow,bench_workload_start_ns,131
-jackdaw_prc_narrow,cell_area_um2,10679.7
+jackdaw_prc_narrow,cell_area_um2,10682.8
 jackdaw_prc_narrow,core_area_um2,24017.3
 jackdaw_prc_narrow,die_area_um2,25400.7
 jackdaw_prc_narrow,excepted_endpoints,612
 jackdaw_prc_narrow,exceptions,10
-jackdaw_prc_narrow,hold_slack_ns,-0.002846
+jackdaw_prc_narrow,hold_slack_ns,0.007037
 jackdaw_prc_narrow,max_delays_ns,1.111
 jackdaw_prc_narrow,period_ns,1.111
-jackdaw_prc_narrow,power_mw,86.4137
-jackdaw_prc_narrow,setup_slack_ns,0.004699
+jackdaw_prc_narrow,power_mw,86.4158
+jackdaw_prc_narrow,setup_slack_ns,0.012283
 jackdaw_prc_narrow,synth_cells,71095
 jackdaw_prc_narrow,timed_endpoints,53048
-jackdaw_prc_narrow,wire_length_um,569880
+jackdaw_prc_narrow,wire_length_um,569890
