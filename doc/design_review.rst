@@ -255,8 +255,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - The tree stage trims the chain one buffer at a time (faster master or removal) and bounds the
        lift by the worst before it.
      - n08: tree stage +20.9 / +22.5 ps at SS / FF, ECO round-0 extraction 21.0 ps at every corner
-       (rel1: 46.5 ps); sign-off on n08's final database not run yet.
-     - Open until a sign-off run
+       (rel1: 46.5 ps). Release 1.1's sign-off (runs rel2 and rel2b): 20.7 / 16.4 / 20.3 ps at
+       SS / TT / FF.
+     - Met in release 1.1
    * - H
      - Moderate
      - The flow's result depends on the machine: a rebuild of release 1.0 on an Intel Xeon with
@@ -273,8 +274,10 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        three sessions and never in one run.
      - Each stage's wall time is written (``reports/stage_times.txt``, ``build/signoff_times.txt``);
        the router takes 14 threads; each revision is signed off as soon as it is built.
-     - Release 1.1's run of record (not run yet).
-     - Open
+     - Run rel2: one ``make signoff`` built and signed off both revisions in 5.2 hours in one
+       session. Release 1.1 also needed run rel2b, which resumed both ECOs at round 1 with a mended
+       flow, by hand (about 2 hours).
+     - Met for one build; release 1.1 took two runs
    * - J
      - Minor
      - The DRC deck judged 265 of 294 windows of the base's final GDS and 242 of 280 of the

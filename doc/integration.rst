@@ -36,8 +36,8 @@ Neighbours
 
 The block's port timing counts from the mean clock arrival at its port registers, so you can budget
 the neighbour's paths against the block's clock pin as the timing views give them. The specification
-holds every port register within 30 ps of that mean at every corner. In release 1.0 (commit 2eff44b,
-run rel1) the revisions' own figures at SS, TT and FF are:
+holds every port register within 30 ps of that mean at every corner. In release 1.1 (commit 77805f4,
+runs rel2 and rel2b) the revisions' own figures at SS, TT and FF are:
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +47,15 @@ run rel1) the revisions' own figures at SS, TT and FF are:
      - ``jackdaw_prc``
      - ``jackdaw_prc_narrow``
    * - SS / TT / FF
-     - 24.7 / 23.3 / 24.0 ps
-     - 28.7 / 29.2 / 31.2 ps
+     - 24.9 / 22.4 / 22.5 ps
+     - 20.7 / 16.4 / 20.3 ps
    * - Worst register
-     - ``u_packer.out_data[2]`` at SS, ``u_core_reset.port_q`` at TT and FF
-     - ``u_ingest.wn_valid_q`` (write notices, north edge) at every corner
+     - ``u_packer.out_data[2]`` at SS and TT, ``u_core_reset.port_q`` at FF
+     - ``u_packer.out_data[226]`` at SS, ``u_core_reset.port_q`` at TT and FF
 
-So the narrow revision's write-notice registers reach the clock up to 31.2 ps after the mean at FF,
-1.2 ps outside the specification's window; budget its north-edge inputs with that figure. ``pclk``'s
-port registers are within 4.6 ps on both (sign-off's clocks check of rel1). Each edge's pins are grouped by bus and ordered by bit.
+Every ``clk`` port register of both revisions lies within the specification's window, and the worst
+lie after the mean. ``pclk``'s port registers are within 4.3 ps on both (sign-off's clocks check of
+runs rel2 and rel2b). Each edge's pins are grouped by bus and ordered by bit.
 
 Clocks and resets
 -----------------

@@ -8,68 +8,77 @@ page in flight aborts it. The block is one flat level, `jackdaw_prc`, in ASAP7 a
 SRAM macros, and the narrow revision `jackdaw_prc_narrow` re-fits the same frozen netlist to a
 narrower outline.
 
-![Base outline, run rel2's final database: macros, and cells by threshold flavour](doc/images/jackdaw_prc_rel2_placement.png)
+![Base outline, release 1.1's final database: macros, and cells by threshold flavour](doc/images/jackdaw_prc_rel2_placement.png)
 
-The picture is the base outline's final database of run rel2 (commit dad6a4d): the page buffer's two SRAM
-columns on the west, the count banks in the centre, page-in pins west, page-out pins east, APB,
-clocks and scan south. Cells are coloured by threshold flavour (RVT blue, LVT orange, SLVT red) and
+The picture is the base outline's final database of release 1.1 (made in run rel2 and left unchanged
+by run rel2b): the page buffer's two SRAM columns on the west, the count banks in the centre, page-in
+pins west, page-out pins east, APB, clocks and scan south. Cells are coloured by threshold flavour (RVT blue, LVT orange, SLVT red) and
 the clock tree's buffers green; the power grid and the wires are left out. `make placement-map` draws
 it (`scripts/placement_shapes.tcl`, then `scripts/placement_map.py`, which fails on a picture over
-400 KB). The narrow revision's is `doc/images/jackdaw_prc_narrow_rel2_placement.png`.
+400 KB). The narrow revision's is `doc/images/jackdaw_prc_narrow_rel2b_placement.png`.
 
 ## Releases
 
 | Release | Commit | Tag | State |
 |---|---|---|---|
-| 1.0 | 2eff44b | `v1.0`, where tags are kept | The release of record: both revisions SIGNOFF PASS in run rel1. Its netlist views keep every RVT and SLVT filler and decap |
-| 1.1 | not made yet | | Run rel2 at dad6a4d: the base SIGNOFF PASS, the narrow revision SIGNOFF FAIL on one hold endpoint (-2.8 ps at FF) |
+| 1.1 | 77805f4 | `v1.1`, where tags are kept | The release of record: both revisions SIGNOFF PASS, built in runs rel2 and rel2b. Its netlist views leave out every tap, filler and decap, and no clock net holds an SLVT cell |
+| 1.0 | 2eff44b | `v1.0` | Superseded: both revisions SIGNOFF PASS in run rel1, but its netlist views keep every RVT and SLVT filler and decap |
 
-A clone without tags finds release 1.0 by its hash. To build a release or the current flow:
+A clone without tags finds a release by its hash. To build a release or the current flow:
 
 ```
-git checkout 2eff44b        # or dad6a4d, the flow of run rel2
+git checkout 77805f4        # or 2eff44b
 ln -s /var/cache/SOME_EMPTY_FOLDER build
 make signoff
 ```
 
-Release 1.0's build took 10 to 11 hours over several sessions, and rel2's about 4.5 hours to the
-narrow revision's sign-off, on an AMD EPYC of family 19h (15 cores, 47 GiB, AVX2 and FMA, no
-AVX-512). Each stage reruns only when its inputs' content changes and a stopped ECO resumes from its
-last routed round, so `make signoff` started again in the same checkout goes on where it stopped.
-Figures repeat exactly only on a machine like the one that made them: on this machine the flow of
-2eff44b repeated rel1's logs line for line to global routing (run rel1b), while an Intel Xeon with
-AVX-512 gave another tree stage.
+Release 1.0's build took 10 to 11 hours over several sessions. Release 1.1's took about 5.2 hours
+in one `make signoff` (run rel2) and about 2 hours more to resume both ECOs and sign both revisions off
+again (run rel2b), on an AMD EPYC of family 19h (15 cores, 47 GiB, AVX2 and FMA, no AVX-512). Each
+stage reruns only when its inputs' content changes and a stopped ECO resumes from its last routed
+round of the same inputs, so `make signoff` started again in the same checkout goes on where it
+stopped. Figures repeat exactly only on a machine like the one that made them: on this machine the
+flow of 2eff44b repeated rel1's logs line for line to global routing (run rel1b), while an Intel
+Xeon with AVX-512 gave another tree stage.
 
-## Run rel2, toward release 1.1
+## Release 1.1
 
-Run rel2 built both revisions in one `make signoff` from a clean checkout, with every stage at the
-flow inputs of dad6a4d (the stages from 3e09673, which dad6a4d changes only in the netlist check).
-The flow sets the threshold flavours at the tree stage (RVT, and LVT or SLVT only on paths within
-20 ps), keeps 40 ps of setup margin in the tree stage's hold repair and 10 ps at global routing, trims
-the free-running island's clock delay chain on the narrow revision, and routes each ECO round in full.
-Its netlist view leaves out every physical-only master, and its ECO never swaps a clock driver to
-SLVT. Both revisions' ECOs met every one of their own targets after one routed round. The verdicts
-come from `signoff run --record` on each revision's final database:
+Release 1.1 is commit 77805f4: the flow of 450a96c and the sign-off figures that its databases
+recorded. Its databases were made in two runs in one checkout, with `build/` a link to an empty
+cache folder and an empty HOME:
 
-| Revision | Verdict | Not applicable, and why |
-|---|---|---|
-| `jackdaw_prc` | SIGNOFF PASS, 29 passed | frozen (the base freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view), levels (no hardened block), record (figures written with `--record`) |
-| `jackdaw_prc_narrow` | SIGNOFF FAIL, 28 passed, slack failed: hold at FF -2.8 ps from `wn_page[17]` to `u_ingest.wn_page_q[17]`, 1 of 26,222 endpoints (func and shift); `[frozen]` passes with 0 changes of logic, ports and pin order | antenna, rebuilt, levels, faults (no planted fault of its own), record |
+- Run rel2: one `make signoff` built both revisions from the frozen netlist at the flow of 3e09673
+  and signed them off: the base passed, and the revision missed hold at FF by 2.8 ps on one input
+  path. Each ECO's first routed round (`eco_1.odb`) is where rel2b began.
+- Run rel2b: both ECOs were resumed at round 1 at 450a96c (`ECO_FIRST_ROUND=1`), then the final
+  stage, views, sign-off with `--record` and own checks ran by the steps of `make signoff`'s recipe.
+  450a96c's ECO judges each port path against the register that sign-off counts its budget from at
+  that corner, and its setup repair removes no buffer. The base's round 1 met every target and left
+  its database unchanged. The revision's read a port hold miss (`wn_page[17]`, which rel2 had
+  signed off at -2.8 ps), repaired it and routed a second round, which met every target.
 
-The ECO's own timing on its round-1 extraction read the worst hold at FF as +1.9 ps, so its hold
-margin does not cover the difference between its timing and sign-off's on this input-port path.
-`signoff/pending` is empty: the miss is the design's, not the tool's. The project's own checks ran on
-both final databases:
+A plain `make signoff` at 77805f4 would run every ECO round at 450a96c's flow; that build has not
+been run, so its figures may differ from the release's. The flow sets the threshold flavours at the
+tree stage (RVT, and LVT or SLVT only on paths within 20 ps), keeps 40 ps of setup margin in the tree
+stage's hold repair and 10 ps at global routing, trims the free-running island's clock delay chain
+on the narrow revision, and routes each ECO round in full.
+
+| Revision | Verdict (`signoff run --record`) | `signoff run --release` | Not applicable, and why |
+|---|---|---|---|
+| `jackdaw_prc` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | frozen (the base freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view), levels (no hardened block), record (figures written with `--record`) |
+| `jackdaw_prc_narrow` | SIGNOFF PASS, 29 passed; `[frozen]` passes with 0 changes of logic, ports and pin order | SIGNOFF PASS, 30 passed | antenna, rebuilt, levels, faults (no planted fault of its own), record |
+
+`signoff/pending` is empty. The project's own checks ran on both final databases:
 
 | Own check | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|
 | Four-state reset check (RTL) | pass, 7 reset cases, 6,012 `clk` and 654 `pclk` cycles and 72 reads checked, 0 unknown; a core reset that needs 41 cycles fails it | the same RTL |
 | Floorplan check | 53 passed; a moved pin fails it | 54 passed |
 | Scan shift on the final netlist | pass; a cut and a swapped chain fail it | pass |
-| Idle ratio | 6.84%; every clock gate held open fails it (131.67%) | 6.72% |
-| SLVT share and clock nets | 1.10% (805 of 72,965 cells), and none of the 14,635 cells on the 1,932 clock nets is SLVT; every RVT cell swapped to SLVT fails it, and so does one clock buffer swapped to SLVT | 0.87% (630 of 72,774 cells), and none of the 14,605 cells on the 1,902 clock nets is SLVT |
+| Idle ratio | 6.84%; every clock gate held open fails it (131.67%) | 6.74% |
+| SLVT share and clock nets | 1.10% (805 of 72,965 cells), and none of the 14,635 cells on the 1,932 clock nets is SLVT; every RVT cell swapped to SLVT fails it, and so does one clock buffer swapped to SLVT | 0.87% (632 of 72,809 cells), and none of the 14,605 cells on the 1,902 clock nets is SLVT |
 | Views check | pass; the slow view read as the fast one fails it | pass |
-| Netlist view check | pass, 72,977 instances of 94 masters; the view written with only the LVT fillers removed fails it (119,122 RVT and SLVT fillers and decaps) | pass, 72,786 instances of 93 masters |
+| Netlist view check | pass, 72,977 instances of 94 masters; the view written with only the LVT fillers removed fails it (119,122 RVT and SLVT fillers and decaps) | pass, 72,821 instances of 94 masters |
 | Frozen netlist | | every stage starts from the base's netlist by hash; one resized inverter stops it |
 | Pin comparison | | pass: west 287, north 29 and south 102 pins as the base's, 260 east pins in the base's order, 12 macros in the base's places; a moved north pin and two swapped east pins fail it |
 
@@ -77,20 +86,22 @@ What else is not signed off, or rests on less than a full check:
 
 - Every timing and power figure rests on the SRAMs' typical-only models with a 10% derate, so it is
   an estimate. The SRAM macros are black boxes to DRC and LVS, taken as their LEF pins.
-- `signoff run --release` has not run on rel2's databases.
-- The DRC deck judges a fifth of the die's windows a run, drawn by seed. On rel2's GDS only the
-  default draw of each revision's sign-off run has been judged; `make drc-seed` and `make drc-windows`
-  have not run.
+- The DRC deck judges a fifth of the die's windows a run, drawn by seed. On release 1.1's GDS only
+  the default draw of each revision's sign-off and release runs has been judged; `make drc-seed` and
+  `make drc-windows` have not run.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
   no device. It has no antenna rules.
-- Setup at SS is +3.2 ps on the base and +4.7 ps on the revision, where release 1.0's base had
-  +22.7 ps (the specification asks for no negative slack).
+- Setup at SS is +3.2 ps on the base and +12.3 ps on the revision, where release 1.0's base had
+  +22.7 ps (the specification asks for no negative slack). Hold at FF is +5.3 and +7.0 ps.
 - Every incremental ECO route of this design stopped with DRT-1231, so each ECO round routes every
   net again (52 to 65 minutes at 14 threads) and the ECO does not meet its 45-minute aim.
-- The base's views were checked, signed off and its own checks run by hand in the run's checkout after
-  the first views run stopped in the netlist check's parser (run record rel2).
+- The ECO's resizer stops with RSZ-0074 when its setup repair tries to remove a buffer on the routed
+  database, so the ECO removes none by that repair (run record rel2b).
+- The base's views were checked, signed off and its own checks run by hand in the run's checkout
+  after rel2's first views run stopped in the netlist check's parser, and rel2b ran its steps by hand
+  as `make signoff`'s recipe runs them (run records rel2 and rel2b).
 
-## Release 1.0
+## Release 1.0 (superseded)
 
 Release 1.0 is commit 2eff44b (tag `v1.0`), built by `make signoff` in run rel1 in 10 to 11 hours
 over several sessions. Both revisions ended SIGNOFF PASS, and `signoff run --release` passed on both;
@@ -109,27 +120,27 @@ its figures are in run record rel1. Its faults:
 
 ## Targets and results
 
-Both columns come from run rel2 (commit dad6a4d, not a release): the sign-off runs and the own checks on each revision's
-final database and its own extraction. Figures marked (est.) rest on the SRAMs' typical-only models.
+Both columns are release 1.1's (runs rel2 and rel2b): the sign-off runs and the own checks on each
+revision's final database and its own extraction. Figures marked (est.) rest on the SRAMs' typical-only models.
 
 | Target | Specification | `jackdaw_prc` | `jackdaw_prc_narrow` |
 |---|---|---|---|
-| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +3.2 ps at SS; hold +5.3 ps at FF, +16.3 ps at SS (est.) | setup +4.7 ps at SS; hold -2.8 ps at FF (one endpoint, `wn_page[17]`), +27.9 ps at SS (est.), so hold misses |
+| Clock `clk` | 900 MHz (1.111 ns), no negative setup or hold slack at SS and FF | setup +3.2 ps at SS; hold +5.3 ps at FF, +16.3 ps at SS (est.) | setup +12.3 ps at SS; hold +7.0 ps at FF, +29.0 ps at SS (est.) |
 | Throughput, sustained workload | at most 1,000 cycles per page | 588 cycles per page, on the RTL and the final netlist | 588, the same netlist |
 | Dictionary size | 16 to 32, planned 24 | 16 (nearest the planned cell count; run r01) | the same netlist |
-| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 72,965 at the end | 72,774 at the end |
+| Cells | about 50,000 (ceiling 100,000) | 71,095 synthesized (65,268 without buffers and ties), 72,965 at the end | 72,809 at the end |
 | Outline | die 27,140 to 27,790 um2 (base), 25,100 to 25,700 um2 (narrow) | 208.44 x 131.76 um, 27,464 um2 | 192.78 x 131.76 um, 25,401 um2 |
 | Starting utilization | 51% (base), 55% (narrow) | 50.8%, aspect 1.602; 57.0% at the end | 55.0%, core 188.46 x 127.44 um; 61.6% at the end |
 | Scan | 8 chains, 0 to 6 balanced on `clk`, 7 on `pclk` | 7 x 1,785 or 1,786 flops, 192 flops; the shift simulation passes on the final netlist | the same chains; the shift simulation passes on its final netlist |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 24.9 / 22.4 / 22.5 ps at SS / TT / FF | 20.1 / 18.2 / 21.9 ps at SS / TT / FF |
-| Clock-pin slew | at most 60 ps at typical | 45.5 ps worst | 53.7 ps worst |
-| Signal slew | at most 320 ps | 294.6 ps worst (SS) | 299.9 ps worst (SS) |
-| SLVT share | at most 28% of cells, none in flops, clock gates or clock buffers | 1.10% (805 of 72,965 cells); 0 SLVT cells on the clock nets | 0.87% (630 of 72,774 cells); 0 SLVT cells on the clock nets |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 24.9 / 22.4 / 22.5 ps at SS / TT / FF | 20.7 / 16.4 / 20.3 ps at SS / TT / FF |
+| Clock-pin slew | at most 60 ps at typical | 45.5 ps worst | 52.3 ps worst |
+| Signal slew | at most 320 ps | 294.6 ps worst (SS) | 292.5 ps worst (FF) |
+| SLVT share | at most 28% of cells, none in flops, clock gates or clock buffers | 1.10% (805 of 72,965 cells); 0 SLVT cells on the clock nets | 0.87% (632 of 72,809 cells); 0 SLVT cells on the clock nets |
 | Global-route overflow | none | 0 on every layer | 0 on every layer |
 | Detailed routing, DRC, LVS | clean | 0 router markers on every route; DRC deck (default draw) and GDS comparison pass | the same |
-| Static IR drop | 2% per rail | 1.17% VDD, 1.09% VSS (est.) | 1.18% VDD, 1.45% VSS (est.) |
-| Power on the sustained workload | reported | 86.25 mW at SS, of which 68.89 mW macros (est.) | 86.41 mW at SS, of which 68.91 mW macros (est.) |
-| Idle power | at most 15% of full-load standard-cell power | 6.84% (1.203 of 17.595 mW at SS, both terms, with the final database's SPEF); macros 1.602 and 33.322 mW beside it (est.) | 6.72% (1.192 of 17.743 mW); macros 1.602 and 33.322 mW (est.) |
+| Static IR drop | 2% per rail | 1.17% VDD, 1.09% VSS (est.) | 1.18% VDD, 1.46% VSS (est.) |
+| Power on the sustained workload | reported | 86.25 mW at SS, of which 68.89 mW macros (est.) | 86.42 mW at SS, of which 68.91 mW macros (est.) |
+| Idle power | at most 15% of full-load standard-cell power | 6.84% (1.203 of 17.595 mW at SS, both terms, with the final database's SPEF); macros 1.602 and 33.322 mW beside it (est.) | 6.74% (1.196 of 17.744 mW); macros 1.602 and 33.322 mW (est.) |
 | Pins of the revision | west, north and south as the base's; east in the base's order at the base's y | | west 287, north 29 and south 102 pins equal to the base's by name, layer and rectangle; 260 east pins in the base's order at the base's y on the revision's edge; 12 macros in the base's places |
 
 ## How the design got here
@@ -143,7 +154,10 @@ The run records in `runs/index.rst` give each run that decided something, failed
 closed class by class from r07 (routing, DRC, LVS, slack, clocks, electrical and IR open) through
 r10 and r13 on the base and n06 and n07 on the revision, which each passed sign-off on databases that
 were not made by one plain `make`. rel1 is the first run in which `make signoff` built both revisions
-from a clean checkout, and rel2 the first in which one `make signoff` did it in one session.
+from a clean checkout, and rel2 the first in which one `make signoff` did it in one session. In
+rel2 the narrow revision missed hold by 2.8 ps on one input-port path, because the ECO's timer,
+with three corners in one session, counted port budgets from another register than sign-off's; rel2b
+resumed both ECOs with that difference taken into account, and both revisions passed.
 
 Release 1.0's `make signoff` needed 10 to 11 hours over several sessions, with two or three ECO
 rounds a revision. Run rel2's needed about 4.5 hours in one session to the revision's sign-off: each revision
@@ -154,7 +168,7 @@ time in 47 GB (24 to 28 GB each), under the flow's router lock (`FLOW_ROUTER_LOC
 and signs each off as soon as it is built. Each stage reruns only when its inputs' content changes,
 and a stopped ECO resumes from its last routed round of the same inputs (each routed round's database
 carries a stamp of the ECO's input hash), so a stop loses at most the stage or round that was
-running. rel2's stage times are in its run record.
+running. The stage times of rel2 and rel2b are in their run records.
 
 ## Tools
 
@@ -174,7 +188,7 @@ stand in `signoff/pending`.
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make four-state` | Four-state Icarus run of seven reset cases from power-up, each reset held for exactly its minimum length; no control output may be unknown (specification, Verification) |
-| `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed; OpenROAD runs at `FLOW_THREADS` (10 by default, as the runs of record) and the detailed router at `FLOW_ROUTE_THREADS` (14); `reports/stage_times.txt` gets each stage's wall time, and each log names the machine (`scripts/machine.sh`) |
+| `make synth` ... `make final` | Flow stages synth, floorplan, pdn, place, cts, grt, route, eco and final; each writes `build/jackdaw_prc/STAGE.odb` and reruns only when its inputs' content changed; OpenROAD runs at `FLOW_THREADS` (10 by default, as the runs of record) and the detailed router at `FLOW_ROUTE_THREADS` (14); `reports/stage_times.txt` gets each stage's wall time, and each log names the machine (`scripts/machine.sh`); `ECO_FIRST_ROUND=N` resumes the ECO at round N from its routed `eco_N.odb`, as run rel2b did |
 | `make` | Both revisions' flows to the final database and GDS, and their hand-off views |
 | `make views` | Hand-off views in `build/jackdaw_prc/views/` (`FLOW_BLOCK=jackdaw_prc_narrow`: the revision's, in its own folder; see the integration notes), then the views check (each Liberty view loads, clock to output grows from fast to slow) and the netlist check (every master of the netlist view has a Liberty model, and none is a tap, filler or decap) |
 | `make STAGE FLOW_BLOCK=jackdaw_prc_narrow` | A stage of the narrow revision, in `build/jackdaw_prc_narrow/`; it starts from the base's `synth.v` and stops unless its sha256 is the frozen netlist's |
