@@ -284,8 +284,10 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        revision's; the rest lie over the SRAM columns.
      - DRC-only draws (``make drc-seed``) on the run of record's GDS until every window is judged or
        the windows never drawn are listed.
-     - Release 1.1's run of record (not run yet).
-     - Open
+     - Release 1.1 (run record rel2b): the sign-off run and twelve draws judged 243 of the base's 294
+       windows and 229 of the revision's 280, with no marker; ``make drc-windows`` lists the rest,
+       mostly over the page buffer's SRAM columns and the west edge.
+     - Open: 51 windows of each revision not judged
    * - K
      - Minor
      - The README named the release only by its tag, which a clone without tags cannot find, and its

@@ -63,7 +63,7 @@ tree stage (RVT, and LVT or SLVT only on paths within 20 ps), keeps 40 ps of set
 stage's hold repair and 10 ps at global routing, trims the free-running island's clock delay chain
 on the narrow revision, and routes each ECO round in full.
 
-| Revision | Verdict (`signoff run --record`) | `signoff run --release` | Not applicable, and why |
+| Revision | Verdict (`signoff run --record`) | `signoff run --release` | Not applicable in the `--record` run, and why (the release run judges `record` too) |
 |---|---|---|---|
 | `jackdaw_prc` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | frozen (the base freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view), levels (no hardened block), record (figures written with `--record`) |
 | `jackdaw_prc_narrow` | SIGNOFF PASS, 29 passed; `[frozen]` passes with 0 changes of logic, ports and pin order | SIGNOFF PASS, 30 passed | antenna, rebuilt, levels, faults (no planted fault of its own), record |
@@ -86,9 +86,10 @@ What else is not signed off, or rests on less than a full check:
 
 - Every timing and power figure rests on the SRAMs' typical-only models with a 10% derate, so it is
   an estimate. The SRAM macros are black boxes to DRC and LVS, taken as their LEF pins.
-- The DRC deck judges a fifth of the die's windows a run, drawn by seed. On release 1.1's GDS only
-  the default draw of each revision's sign-off and release runs has been judged; `make drc-seed` and
-  `make drc-windows` have not run.
+- The DRC deck judges a fifth of the die's windows a run, drawn by seed. On release 1.1's GDS the
+  sign-off run and twelve DRC-only draws (`make drc-seed`, seeds 1 to 12) found no marker and judged
+  243 of the base's 294 windows and 229 of the revision's 280 (`make drc-windows`). The rest, mostly
+  over the SRAM columns and along the west edge, have not been judged.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to every cell pin, and extracted
   no device. It has no antenna rules.
 - Setup at SS is +3.2 ps on the base and +12.3 ps on the revision, where release 1.0's base had
@@ -183,7 +184,7 @@ stand in `signoff/pending`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check and its planted fault, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (12 minutes 3 seconds in a clean clone of 974d485 on an idle machine, 18 minutes at 749ee89 beside a detailed router) |
+| `bash .ci/run` | The test command: model self-test, bench with coverage, mutants and the planted faults, the four-state reset check and its planted fault, flow through global placement, early sign-off and the floorplan check, and for the narrow revision its floorplan, early sign-off and the pin comparison with the base (11 minutes 56 seconds in a clean clone of 6f1b85c beside two DRC runs, 12 minutes 3 seconds at 974d485 on an idle machine) |
 | `make model` | Model and decoder self-test |
 | `make cases` | Writes the page vectors in `tests/cases/` from the model |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
