@@ -5,9 +5,10 @@ Before design work began, the plan was reviewed against the requirements alone b
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Rows 1 to 15 are the faults found
 that way, each with the case that fails on the plan as first written. Rows A to D are further cases
-found by reading the corrected plan, and rows E to K are the findings of release 1.0's records that
-release 1.1's issue lists. Every fix of rows 1 to 15 and A to D is part of the specification and
-the interface document; the fixes of rows E to K are in the flow and the README. A covering run marked "planned" has not been run yet. The model self-test is ``make model``, and
+found by reading the corrected plan, rows E to K are the findings of release 1.0's records that
+release 1.1's issue lists, and row L is a plain ``make signoff`` of release 1.1's flow that did not
+end. Every fix of rows 1 to 15 and A to D is part of the specification and the interface document;
+the fixes of rows E to L are in the flow and the README. A covering run marked "planned" has not been run yet. The model self-test is ``make model``, and
 the bench runs are those of ``make bench``. Runs r01 to r06 are in the run records.
 
 .. list-table::
@@ -276,8 +277,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        the router takes 14 threads; each revision is signed off as soon as it is built.
      - Run rel2: one ``make signoff`` built and signed off both revisions in 5.2 hours in one
        session. Release 1.1 also needed run rel2b, which resumed both ECOs at round 1 with a mended
-       flow, by hand (about 2 hours).
-     - Met for one build; release 1.1 took two runs
+       flow, by hand (about 2 hours). Run rel3: a plain ``make signoff`` of release 1.1's flow
+       stopped in the base's ECO after 3.3 hours (row L).
+     - Open: no plain ``make signoff`` of the current flow has ended
    * - J
      - Minor
      - The DRC deck judged 265 of 294 windows of the base's final GDS and 242 of 280 of the
@@ -296,6 +298,20 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        cells by flavour, no grid), under 400 KB, checked by its generator.
      - README
      - Met
+   * - L
+     - Moderate
+     - A plain ``make signoff`` at 53bea3d (release 1.1's flow) exits with 2 and signs neither
+       revision off: the base's ECO stops when round 0's full re-route ends its twenty passes with two
+       router markers (M2 spacing between the clock leaf wires of ``u_packer.out_data[17]`` and
+       ``[18]`` and the VSS rail), so the base is not built and the revision, built, is not signed
+       off.
+     - The ECO's detailed route runs up to the router's default of 64 passes in place of 20; passes
+       after the fourth visit only the tiles with markers. Markers left after the last pass still
+       stop the ECO. A route around the markers with every other wire kept was tried and stopped with
+       DRT-1231 (row E), so it is not part of the flow.
+     - Run rel3 (run records): the route around the markers stopped with DRT-1231 in its third
+       pass; a 64-pass re-route of the same round had not ended when the record was written.
+     - Open: no plain ``make signoff`` of the mended flow has ended
 
 The review also checked these points and found that they hold: the throughput budget (776 to 826
 cycles at the worst scan), the 16-bit line offsets (at most 45,056 bits), the 11-bit counts (at most

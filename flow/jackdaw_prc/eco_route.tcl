@@ -40,10 +40,9 @@ foreach pin $::env(ECO_DESTROY_PINS) {
 }
 puts "eco: $destroyed wires removed"
 # Route up to the router's own default of 64 passes
-# Passes after the fourth visit only the tiles with markers, a few seconds to 40 s each. Twenty passes
-# can stop on markers that later passes still move: a full re-route of the base ended its twentieth
-# pass with two M2 spacing markers between clock leaf wires and the VSS rail, after one marker from the
-# seventh pass to the sixteenth and eight at the seventeenth.
+# Passes after the fourth visit only the tiles that hold markers, a few seconds to 40 s each, and
+# markers can still move after the twentieth pass (run record rel3), so the router stops early only
+# where no marker is left.
 set eco_route_passes 64
 set report $::env(ECO_OUTPUT).drc.rpt
 file delete -force $report

@@ -21,16 +21,22 @@ it (`scripts/placement_shapes.tcl`, then `scripts/placement_map.py`, which fails
 
 | Release | Commit | Tag | State |
 |---|---|---|---|
-| 1.1 | 77805f4 | `v1.1`, where tags are kept | The release of record: both revisions SIGNOFF PASS, built in runs rel2 and rel2b. Its netlist views leave out every tap, filler and decap, and no clock net holds an SLVT cell |
+| 1.1 | 77805f4 | `v1.1`, where tags are kept | The release of record: both revisions SIGNOFF PASS, built in runs rel2 and rel2b. Its netlist views leave out every tap, filler and decap, and no clock net holds an SLVT cell. A plain `make signoff` of its flow stopped in the base's ECO (run rel3) |
 | 1.0 | 2eff44b | `v1.0` | Superseded: both revisions SIGNOFF PASS in run rel1, but its netlist views keep every RVT and SLVT filler and decap |
 
-A clone without tags finds a release by its hash. To build a release or the current flow:
+A clone without tags finds a release by its hash. To build the current flow or a release:
 
 ```
-git checkout 77805f4        # or 2eff44b
+git checkout 77805f4        # or 2eff44b; or stay on the current commit
 ln -s /var/cache/SOME_EMPTY_FOLDER build
 make signoff
 ```
+
+At 77805f4, as at 53bea3d, a plain `make signoff` exits with 2 and signs neither revision off: in run
+rel3 the base's ECO stopped when its round-0 full re-route ended its twenty detailed-routing passes
+with two router markers. The current flow routes each ECO round up to the router's default of 64
+passes. No `make signoff` of the current flow has run to its end yet, so whether it ends, and with
+which figures, is not known.
 
 Release 1.0's build took 10 to 11 hours over several sessions. Release 1.1's took about 5.2 hours
 in one `make signoff` (run rel2) and about 2 hours more to resume both ECOs and sign both revisions off
@@ -57,8 +63,9 @@ cache folder and an empty HOME:
   its database unchanged. The revision's read a port hold miss (`wn_page[17]`, which rel2 had
   signed off at -2.8 ps), repaired it and routed a second round, which met every target.
 
-A plain `make signoff` at 77805f4 would run every ECO round at 450a96c's flow; that build has not
-been run, so its figures may differ from the release's. The flow sets the threshold flavours at the
+A plain `make signoff` at 77805f4 runs every ECO round at 450a96c's flow. Run rel3 ran it at
+53bea3d, whose flow is the same, and it did not end: the base's ECO stopped on two router markers
+(run record rel3). Release 1.1's figures therefore come from rel2 and rel2b alone. The flow sets the threshold flavours at the
 tree stage (RVT, and LVT or SLVT only on paths within 20 ps), keeps 40 ps of setup margin in the tree
 stage's hold repair and 10 ps at global routing, trims the free-running island's clock delay chain
 on the narrow revision, and routes each ECO round in full.
@@ -95,7 +102,11 @@ What else is not signed off, or rests on less than a full check:
 - Setup at SS is +3.2 ps on the base and +12.3 ps on the revision, where release 1.0's base had
   +22.7 ps (the specification asks for no negative slack). Hold at FF is +5.3 and +7.0 ps.
 - Every incremental ECO route of this design stopped with DRT-1231, so each ECO round routes every
-  net again (52 to 65 minutes at 14 threads) and the ECO does not meet its 45-minute aim.
+  net again (52 to 65 minutes at 14 threads) and the ECO does not meet its 45-minute aim. In run rel3
+  a route of a routed database, with every wire kept but those of 64 nets around two markers, stopped
+  the same way in its third pass, on the SI pins that r10 and r14 named.
+- No plain `make signoff` of the current flow has ended. Release 1.1's own flow stopped in the base's
+  ECO on two router markers after its route's twentieth pass (run rel3).
 - The ECO's resizer stops with RSZ-0074 when its setup repair tries to remove a buffer on the routed
   database, so the ECO removes none by that repair (run record rel2b).
 - The base's views were checked, signed off and its own checks run by hand in the run's checkout
@@ -155,7 +166,8 @@ The run records in `runs/index.rst` give each run that decided something, failed
 closed class by class from r07 (routing, DRC, LVS, slack, clocks, electrical and IR open) through
 r10 and r13 on the base and n06 and n07 on the revision, which each passed sign-off on databases that
 were not made by one plain `make`. rel1 is the first run in which `make signoff` built both revisions
-from a clean checkout, and rel2 the first in which one `make signoff` did it in one session. In
+from a clean checkout, and rel2 the first in which one `make signoff` did it in one session; rel3, a plain `make signoff` of
+release 1.1's flow, stopped in the base's ECO on two router markers. In
 rel2 the narrow revision missed hold by 2.8 ps on one input-port path, because the ECO's timer,
 with three corners in one session, counted port budgets from another register than sign-off's; rel2b
 resumed both ECOs with that difference taken into account, and both revisions passed.
