@@ -32,8 +32,8 @@ ln -s /var/cache/SOME_EMPTY_FOLDER build
 make signoff
 ```
 
-At 77805f4, as at 53bea3d, a plain `make signoff` exits with 2 and signs neither revision off: in run
-rel3 the base's ECO stopped when its round-0 full re-route ended its twenty detailed-routing passes
+At 53bea3d, whose flow is 77805f4's, a plain `make signoff` exits with 2 and signs neither revision
+off: in run rel3 the base's ECO stopped when its round-0 full re-route ended its twenty detailed-routing passes
 with two router markers. The current flow routes each ECO round up to the router's default of 64
 passes. No `make signoff` of the current flow has run to its end yet, so whether it ends, and with
 which figures, is not known.
