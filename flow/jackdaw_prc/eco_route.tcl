@@ -39,6 +39,26 @@ foreach pin $::env(ECO_DESTROY_PINS) {
     }
 }
 puts "eco: $destroyed wires removed"
+
+# Keep the trunk's double spacing (clock.tcl) on the trunk alone
+# A register that the clock balancing gives a buffer of its own on the net above its leaf
+# (clock_balance.tcl) gets a net that inherits that net's rule, from the buffer to the register beside
+# it; there the rule leaves the short M2 wire no track beside the rail. Every clock net that drives
+# anything but a buffer is routed without the rule.
+set freed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            $net setNonDefaultRule NULL
+            lappend freed [$net getName]
+            break
+        }
+    }
+}
+puts "eco: [llength $freed] clock nets with a load other than a buffer routed without the trunk rule[expr {[llength $freed] ? " ([join $freed {, }])" : ""}]"
 # Route up to the router's own default of 64 passes
 # Passes after the fourth visit only the tiles that hold markers, a few seconds to 40 s each, and
 # markers can still move after the twentieth pass (run record rel3), so the router stops early only
