@@ -278,7 +278,9 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Run rel2: one ``make signoff`` built and signed off both revisions in 5.2 hours in one
        session. Release 1.1 also needed run rel2b, which resumed both ECOs at round 1 with a mended
        flow, by hand (about 2 hours). Run rel3: a plain ``make signoff`` of release 1.1's flow
-       stopped in the base's ECO after 3.3 hours (row L).
+       stopped in the base's ECO after 3.3 hours (row L). Run rel4 built both
+       revisions from rel3's cached stages up to the route; its sign-off had not ended when this row
+       was written.
      - Open: no plain ``make signoff`` of the current flow has ended
    * - J
      - Minor
@@ -305,13 +307,16 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
        router markers (M2 spacing between the clock leaf wires of ``u_packer.out_data[17]`` and
        ``[18]`` and the VSS rail), so the base is not built and the revision, built, is not signed
        off.
-     - The ECO's detailed route runs up to the router's default of 64 passes in place of 20; passes
-       after the fourth visit only the tiles with markers. Markers left after the last pass still
-       stop the ECO. A route around the markers with every other wire kept was tried and stopped with
-       DRT-1231 (row E), so it is not part of the flow.
-     - Run rel3 (run records): the route around the markers stopped with DRT-1231 in its third
-       pass; a 64-pass re-route of the same round had not ended when the record was written.
-     - Open: no plain ``make signoff`` of the mended flow has ended
+     - Both markers lie on register clock nets behind the tree's own balance buffers, which take the
+       trunk's double-spacing rule from the net above their leaf. The ECO's detailed route takes that
+       rule off every clock net with a load other than a buffer, and runs up to the router's default
+       of 64 passes. Markers left after the last pass still stop the ECO. A route around the markers
+       with every other wire kept stopped with DRT-1231 (row E), so it is not part of the flow.
+     - Runs rel3 and rel4 (run records): 64 passes with the rule left on ended with the same two
+       markers; with the rule off the base's round-0 re-route ended with 0 markers after 8 passes.
+       Run rel4 at 9a819f5, from rel3's cached stages up to the route: both ECOs ended with 0
+       markers; their sign-off runs had not ended when this row was written.
+     - Open: no sign-off of the mended flow has ended
 
 The review also checked these points and found that they hold: the throughput budget (776 to 826
 cycles at the worst scan), the 16-bit line offsets (at most 45,056 bits), the 11-bit counts (at most

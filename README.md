@@ -21,7 +21,7 @@ it (`scripts/placement_shapes.tcl`, then `scripts/placement_map.py`, which fails
 
 | Release | Commit | Tag | State |
 |---|---|---|---|
-| 1.1 | 77805f4 | `v1.1`, where tags are kept | The release of record: both revisions SIGNOFF PASS, built in runs rel2 and rel2b. Its netlist views leave out every tap, filler and decap, and no clock net holds an SLVT cell. A plain `make signoff` of its flow stopped in the base's ECO (run rel3) |
+| 1.1 | 77805f4 | `v1.1`, where tags are kept | The release of record: both revisions SIGNOFF PASS, built in runs rel2 and rel2b. Its netlist views leave out every tap, filler and decap, and no clock net holds an SLVT cell. A plain `make signoff` of its flow stops in the base's ECO (run rel3) |
 | 1.0 | 2eff44b | `v1.0` | Superseded: both revisions SIGNOFF PASS in run rel1, but its netlist views keep every RVT and SLVT filler and decap |
 
 A clone without tags finds a release by its hash. To build the current flow or a release:
@@ -33,10 +33,18 @@ make signoff
 ```
 
 At 53bea3d, whose flow is 77805f4's, a plain `make signoff` exits with 2 and signs neither revision
-off: in run rel3 the base's ECO stopped when its round-0 full re-route ended its twenty detailed-routing passes
-with two router markers. The current flow routes each ECO round up to the router's default of 64
-passes. No `make signoff` of the current flow has run to its end yet, so whether it ends, and with
-which figures, is not known.
+off: the base's ECO stops when its round-0 full re-route leaves two router markers, M2 spacing to
+the VSS rail on the clock nets of two registers (run rel3), and up to 64 detailed-routing passes
+leave the same two (run rel4). Both nets carry the trunk's double-spacing rule, which a register
+given a balance buffer of its own takes from the trunk net above its leaf. The current flow's ECO
+routes every clock net with a load other than a buffer without that rule, and its round-0 re-route
+of the base then ended with no marker (run rel4). In rel4, `make signoff` at 9a819f5 started from
+rel3's cached stages up to the route, whose inputs had not changed, and both ECOs ended with no
+router marker: the revision met every ECO target after one round, and the base's last round met
+every timing target but left one clock port register 28.2 ps from the mean, over the ECO's own
+window of 27 ps. Its two sign-off runs had not ended when this was written, so whether it ends with
+status 0 and SIGNOFF PASS is not known, and no `make signoff` of the current flow from an empty
+cache has run.
 
 Release 1.0's build took 10 to 11 hours over several sessions. Release 1.1's took about 5.2 hours
 in one `make signoff` (run rel2) and about 2 hours more to resume both ECOs and sign both revisions off
@@ -102,11 +110,15 @@ What else is not signed off, or rests on less than a full check:
 - Setup at SS is +3.2 ps on the base and +12.3 ps on the revision, where release 1.0's base had
   +22.7 ps (the specification asks for no negative slack). Hold at FF is +5.3 and +7.0 ps.
 - Every incremental ECO route of this design stopped with DRT-1231, so each ECO round routes every
-  net again (52 to 65 minutes at 14 threads) and the ECO does not meet its 45-minute aim. In run rel3
+  net again (52 to 70 minutes at 14 threads) and the ECO does not meet its 45-minute aim. In run rel3
   a route of a routed database, with every wire kept but those of 64 nets around two markers, stopped
   the same way in its third pass, on the SI pins that r10 and r14 named.
-- No plain `make signoff` of the current flow has ended. Release 1.1's own flow stopped in the base's
-  ECO on two router markers after its route's twentieth pass (run rel3).
+- No `make signoff` of the current flow has ended (run rel4's sign-off runs had not ended when this
+  was written). Release 1.1's own flow stops in the base's ECO on two router markers (run rel3),
+  and so does it with 64 ECO routing passes (run rel4).
+- The route stage still routes the register clock nets behind the tree's own balance buffers (five
+  in the base, 26 in the revision) with the trunk's double spacing. In run rel3, whose routes rel4
+  reused, it ended with no marker on both revisions. Only the ECO's route takes the rule off.
 - The ECO's resizer stops with RSZ-0074 when its setup repair tries to remove a buffer on the routed
   database, so the ECO removes none by that repair (run record rel2b).
 - The base's views were checked, signed off and its own checks run by hand in the run's checkout
