@@ -278,10 +278,10 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Run rel2: one ``make signoff`` built and signed off both revisions in 5.2 hours in one
        session. Release 1.1 also needed run rel2b, which resumed both ECOs at round 1 with a mended
        flow, by hand (about 2 hours). Run rel3: a plain ``make signoff`` of release 1.1's flow
-       stopped in the base's ECO after 3.3 hours (row L). Run rel4 built both
-       revisions from rel3's cached stages up to the route; its sign-off had not ended when this row
-       was written.
-     - Open: no plain ``make signoff`` of the current flow has ended
+       stopped in the base's ECO after 3.3 hours (row L). Run rel4: ``make signoff``
+       of the current flow, from rel3's cached stages up to the route, signed both revisions off and
+       ended with status 0 in 5.4 hours.
+     - Open: no ``make signoff`` of the current flow from an empty cache has ended
    * - J
      - Minor
      - The DRC deck judged 265 of 294 windows of the base's final GDS and 242 of 280 of the
@@ -315,8 +315,8 @@ the bench runs are those of ``make bench``. Runs r01 to r06 are in the run recor
      - Runs rel3 and rel4 (run records): 64 passes with the rule left on ended with the same two
        markers; with the rule off the base's round-0 re-route ended with 0 markers after 8 passes.
        Run rel4 at 9a819f5, from rel3's cached stages up to the route: both ECOs ended with 0
-       markers; their sign-off runs had not ended when this row was written.
-     - Open: no sign-off of the mended flow has ended
+       markers, both revisions SIGNOFF PASS, and ``make signoff`` ended with status 0.
+     - Met from cached stages; no run from an empty cache yet
 
 The review also checked these points and found that they hold: the throughput budget (776 to 826
 cycles at the worst scan), the 16-bit line offsets (at most 45,056 bits), the 11-bit counts (at most

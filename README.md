@@ -42,9 +42,12 @@ of the base then ended with no marker (run rel4). In rel4, `make signoff` at 9a8
 rel3's cached stages up to the route, whose inputs had not changed, and both ECOs ended with no
 router marker: the revision met every ECO target after one round, and the base's last round met
 every timing target but left one clock port register 28.2 ps from the mean, over the ECO's own
-window of 27 ps. Its two sign-off runs had not ended when this was written, so whether it ends with
-status 0 and SIGNOFF PASS is not known, and no `make signoff` of the current flow from an empty
-cache has run.
+window of 27 ps. Both revisions then ended SIGNOFF PASS (29 passed each), every own check passed
+and caught its planted faults, and `make signoff` ended with status 0 after 5.4 hours. Setup at SS
+was +14.1 ps on the base and +6.8 ps on the revision, hold at FF +6.0 and +2.3 ps (estimates on the
+SRAMs' typical-only models); `runs/signoff.csv` holds rel4's figures. No `make signoff` of the
+current flow from an empty cache has run, and `signoff run --release` has not been run on rel4's
+databases, so release 1.1 stays the release of record.
 
 Release 1.0's build took 10 to 11 hours over several sessions. Release 1.1's took about 5.2 hours
 in one `make signoff` (run rel2) and about 2 hours more to resume both ECOs and sign both revisions off
@@ -113,8 +116,8 @@ What else is not signed off, or rests on less than a full check:
   net again (52 to 70 minutes at 14 threads) and the ECO does not meet its 45-minute aim. In run rel3
   a route of a routed database, with every wire kept but those of 64 nets around two markers, stopped
   the same way in its third pass, on the SI pins that r10 and r14 named.
-- No `make signoff` of the current flow has ended (run rel4's sign-off runs had not ended when this
-  was written). Release 1.1's own flow stops in the base's ECO on two router markers (run rel3),
+- The current flow's `make signoff` has ended only from rel3's cached stages up to the route (run
+  rel4), not from an empty cache. Release 1.1's own flow stops in the base's ECO on two router markers (run rel3),
   and so does it with 64 ECO routing passes (run rel4).
 - The route stage still routes the register clock nets behind the tree's own balance buffers (five
   in the base, 26 in the revision) with the trunk's double spacing. In run rel3, whose routes rel4
